@@ -1,0 +1,28 @@
+# Scheat-DDE front-end partition
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# IR analysis power of each macro
+[power]
+macro_mw.fakeram_256x128 = 4.0
+
+# Core clock: 1.10 GHz, scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.9091
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
