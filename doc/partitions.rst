@@ -24,7 +24,7 @@ field          rule
 ============== ========================================================
 block size     must be 128
 miniblocks     must be 4
-value count    N, at most 5 bytes, taken as 32 bits
+value count    N, at most 5 bytes, at most 2^31 - 1
 first value    zigzag varint, at most 5 bytes (INT32) or 10 (INT64)
 ============== ========================================================
 
@@ -47,8 +47,8 @@ Errors, in the order the prescan meets them:
 ============== ====== ========================================================
 error          code   cause
 ============== ====== ========================================================
-page header    1      block size not 128, miniblocks not 4, a header varint
-                      over its length
+page header    1      block size not 128, miniblocks not 4, a value count
+                      over 2^31 - 1, a header varint over its length
 block header   2      a width over its limit, a minimum delta over its length
 truncated      3      ``s_axis_tlast`` before the last byte of the header or of
                       the last block
