@@ -92,7 +92,9 @@ On the lane the ports are ``in_wdata``, ``in_wvalid``, ``in_dvalid``,
 ``in_dmin``, ``in_dwidth``, ``in_dcount``, ``in_dstart``, ``in_dint64``,
 ``in_dfirst`` (inputs) and ``in_wcredit``, ``in_dcredit`` (outputs).
 
-Each miniblock with width w > 0 occupies exactly
+Within a block the four miniblocks go back to back on the bus with no
+padding, and each block starts at byte 0 of a new word. Each miniblock with
+width w > 0 occupies exactly
 ``words = (start + 4 w + 31) / 32`` consecutive entries of its lane's buffer. A
 word that holds the end of one miniblock and the start of another is written
 once for each of them: once to each lane in the same cycle when the two
@@ -187,9 +189,9 @@ fv_credit          1     in: the scan has taken one first value
 Every page gives exactly one start event and then one end event, in page order.
 The start event goes out once the page header has been parsed or has failed.
 The end event goes out after the page's last block descriptor has been sent to
-the lanes. The front end sends ``fv_valid`` for every page with at least one
-block, no later than the cycle in which that page's first block descriptors go
-to the lanes. The top's queues are ``PAGE_QUEUE`` (4) and ``FIRST_QUEUE`` (4)
+the lanes. The front end sends ``fv_valid`` for every page with at least one block sent
+to the lanes, in the cycle in which lane 0's descriptor of that page's first
+block goes out. The top's queues are ``PAGE_QUEUE`` (4) and ``FIRST_QUEUE`` (4)
 entries deep, and the front end holds one credit per entry after reset. It
 stops taking input beats when it has no page-event credit left for an event it
 must send, so pages without blocks are held back at the input (this includes
