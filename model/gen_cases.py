@@ -291,6 +291,7 @@ def case_errors(rng):
     faults.append(fault_page(rng, False, 1000, 1, header=HeaderOptions(block_size=200)))
     faults.append(fault_page(rng, True, 1000, 1, header=HeaderOptions(miniblocks=8)))
     faults.append(fault_page(rng, True, 1000, 1, header=HeaderOptions(block_size=200), truncate=4))
+    faults.append(fault_page(rng, False, 1000, 1, header=HeaderOptions(value_count=2**31)))
 
     pages = []
     for fault in faults:

@@ -334,6 +334,9 @@ module front_prescan
       if (field == 2'd1 && b_raw != 70'd4) begin
         b_error = ERR_PAGE_HEADER;
       end
+      if (field == 2'd2 && |b_raw[69:31]) begin
+        b_error = ERR_PAGE_HEADER;
+      end
     end else begin
       b_error = b_block_fault;
     end
