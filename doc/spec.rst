@@ -1,0 +1,656 @@
+Scheat-DDE specification
+========================
+
+Scheat-DDE decodes Parquet DELTA_BINARY_PACKED pages of INT32 and INT64 values
+and sends the values out eight a cycle. A page holds its values in blocks of
+128, each split into four miniblocks of 32. The front end stages the page, parses
+every header and sends miniblock m of each block to lane m. Each lane unpacks its
+miniblock and sums it before it knows the value the block starts from. The top
+turns the four lane totals of a block into four bases, the lanes add their base
+as they drain, and the top merges the lanes back into page order on a 512-bit
+stream. The block is built in ASAP7 at 1.10 GHz (0.9091 ns) for the A0 revision
+and brought to 1.15 GHz (0.8696 ns) for B0 by a timing ECO on the A0 databases.
+
+The ports and registers seen from outside are specified in *Interface*. The
+ports between the partitions, the page format in full and the register map are
+fixed in *Partition interfaces*, and this document does not repeat them.
+
+======================== ========== =================== ==============================
+level                    placed     cells (estimate)    macros
+======================== ========== =================== ==============================
+top ``scheat_dde``       once       12,000 to 17,000    none
+front end ``dde_front``  once       19,000              4 x ``fakeram_256x128``
+lane ``dde_lane``        four times 20,000 each         4 x ``fakeregfile_64x64``,
+                                                        2 x ``fakeram7_64x256``
+======================== ========== =================== ==============================
+
+The lanes are instances ``u_lane0`` to ``u_lane3`` of one module with no
+parameter override, so all four share one netlist and one layout. The front end
+is ``u_front``. Every macro is used through a wrapper (``sram_256x128``,
+``rf_64x64``, ``sram_64x256``), and so are clock gates (``clock_gate``) and
+synchronizers (``sync_2ff``, ``reset_sync``).
+
+``LANE_RATE`` in ``dde_pkg`` is the number of values a lane unpacks a cycle. We
+plan on 2 and allow 1. It is set once, after the first synthesis, to the value
+whose cell count lies nearer the estimates above. Every throughput figure below
+is stated for a rate of 2, and every goal as a share of 4 x ``LANE_RATE``.
+
+Pages and blocks
+----------------
+
+A page is one AXI4-Stream packet. Its header has four varints (block size 128,
+four miniblocks, the value count N and the zigzag-coded first value), and then
+come ceil((N - 1) / 128) blocks. A block is a zigzag-coded minimum delta, four
+width bytes and four miniblocks of bit-packed deltas, least significant bit
+first, each 4 x width bytes long. Only the page's last block can hold fewer than
+128 deltas, and a miniblock with no deltas has no bytes at all. Value i + 1 is
+value i plus the minimum delta plus packed delta i. The exact rules, the limits
+and the error codes are in *Partition interfaces*, section "Page format as the
+block reads it".
+
+As an example, the INT32 values 7, 5, 3, 1, 2 make an 18-byte page, sent as one
+input beat with ``s_axis_tkeep`` = 0x0003FFFF and ``s_axis_tuser`` = 0:
+
+====== ======================= ============================================
+bytes  value                   meaning
+====== ======================= ============================================
+0, 1   80 01                   block size 128
+2      04                      four miniblocks
+3      05                      N = 5, so one block
+4      0E                      first value, zigzag 14 = 7
+5      03                      minimum delta, zigzag 3 = -2
+6 to 9 02 00 00 00             widths: miniblock 0 has 4 deltas at width 2,
+                               miniblocks 1 to 3 have none
+10     C0                      deltas 0 to 3 packed as 0, 0, 0, 3
+11-17  00 x 7                  padding of miniblock 0 up to 32 x 2 bits
+====== ======================= ============================================
+
+The prescan finds one block at byte 5 and the page's end at byte 18, exactly
+where the value count puts it. Lane 0 gets the 8 bytes of miniblock 0 with a
+descriptor of minimum delta -2, width 2 and count 4. It adds the minimum delta
+to each packed value (-2, -2, -2, 1), keeps the running sum (-2, -4, -6, -5) and
+sends the total -5. Lanes 1 to 3 get descriptors with a count of zero and send
+totals of 0. The scan starts the page's first block from the first value, 7, so
+the bases are 7, 2, 2 and 2. Lane 0 drains one beat, 7 + (-2, -4, -6, -5) =
+(5, 3, 1, 2). The merge puts the first value in slot 0 and the lane's values one
+slot further on, so the page leaves as one beat holding 7, 5, 3, 1, 2 in slots 0
+to 4, with ``m_axis_tkeep`` = 0x000000FFFFFFFFFF and ``m_axis_tlast`` set.
+
+Front end
+---------
+
+Staging window
+~~~~~~~~~~~~~~
+
+``front_ingress`` registers the page input and writes one 256-bit word a cycle
+into the staging window, a 16 KB ring of 512 words in four single-port
+``sram_256x128``. Even words sit in macros 0 and 1 (128 bits each) and odd words
+in macros 2 and 3. The writer and the mover both walk the ring in order, so they
+alternate between the two pairs and each macro sees one access a cycle. When
+both want the same pair in one cycle, the write waits a cycle in a holding
+register, and from then on they alternate. Every page starts in a new word,
+because a page's last beat is never shared with the next page. A word is freed
+once the mover has read all of it, or by the page-end event described below, and
+the input stops while the ring has no free word.
+
+Prescan
+~~~~~~~
+
+``front_prescan`` parses the page header and every block header from the input
+beats as they are written. The next header's position is this header's position
+plus its length plus four times the sum of its widths, where the widths of
+miniblocks past the page's value count are taken as zero whatever their bytes
+say. This loop closes in two cycles from the header's first byte, and the
+minimum delta's zigzag decode sits off the loop.
+
+The prescan keeps a small store of the beats that the header being parsed can
+still reach, because a header (at most 14 bytes) may straddle two beats. It
+takes a new beat only when no held beat that it still needs would leave the
+store. Short blocks can therefore hold the input back. INT32 blocks of width 0
+are 5 bytes long, so a beat can hold six headers and takes about 12 cycles to
+parse. Those six blocks still take 96 output cycles, so the input never sets the
+pace. A block of more than four beats is parsed long before the next header
+arrives, so at the widths that fill the input bus the prescan never stalls it.
+
+Every header is range-checked as it is parsed (block size, miniblock count,
+widths, varint lengths), and at ``s_axis_tlast`` the bytes received are compared
+with what the value count implies. Bytes after the last block are dropped
+without an error. On the first fault the prescan releases no further block,
+sends a page-end event that carries the error code and the number of good
+blocks, and drops the rest of the page's input up to ``s_axis_tlast``, taking
+it at the normal rate.
+
+The prescan releases a block descriptor to the mover only once all the block's
+bytes are in the window. It also sends two page events for every page, a start
+event once the page header is parsed or has failed (first value, value count,
+type) and an end event (error code, good blocks). Descriptors and page events
+reach the mover in one queue in page order.
+
+Mover
+~~~~~
+
+``front_mover`` takes the block descriptors in order, reads the miniblocks'
+words from the window and realigns them with a 32-byte rotator over two
+consecutive words. The rotator closes the gap that each block header leaves, so
+the miniblocks go out back to back on the shared lane bus with no padding. A word
+that ends one miniblock and starts the next is written to both lanes, in one
+cycle when the two miniblocks go to different lanes. Each descriptor carries the
+byte at which its miniblock starts in its first word (``lane_dstart``). For
+example, INT64 miniblocks of width 33 are 132 bytes long. If miniblock 0 starts
+at byte 0 of bus word k, it fills words k to k + 3 and the first 4 bytes of word
+k + 4, and miniblock 1 starts at byte 4 of word k + 4, which lanes 0 and 1 take
+in the same cycle. The block uses 16.5 bus words. Padded to whole words it would
+use 20, and the lane bus would then limit widths above 32 before the input bus
+does.
+
+Every lane gets a descriptor for every block, a count of zero included, so all
+four lanes see the same sequence of blocks. The mover writes a word to lane L
+only while it holds a word credit of L, and pushes a descriptor only with a
+descriptor credit of L. It forwards the page events to the top after the page's
+last descriptor, and sends a page's first value to the scan no later than the
+page's first descriptors. It also acts on each page-end event itself and frees
+the window up to the page's last word. Without this, the words of a page with no
+blocks, and the dropped bytes at the end of any page, would never be freed.
+
+Lane
+----
+
+``lane_ingress`` registers the lane bus and writes each word that is meant for
+this lane into the miniblock buffer, four ``rf_64x64`` side by side (64 entries
+of 256 bits, 2 KB). Both macro ports run on ``core_clk``.
+
+``lane_unpack`` is a funnel unpacker. It reads at most one entry a cycle into a
+two-word bit window, starts at the descriptor's start byte and extracts
+``LANE_RATE`` values of width 0 to 64 a cycle. A miniblock of width w takes
+(start + 4 w + 31) / 32 entries, and each entry's word credit goes back once its
+last bits are read. Width 0 uses no entry, and every delta is then the minimum
+delta.
+
+``lane_accum`` adds the minimum delta to each value and keeps the running local
+prefix sum. For a pair of values d0 and d1 the recurrence is sum + d0 + d1, a
+64-bit three-input add. We form d0 + d1 in the stage before, so the loop itself
+is a two-input 64-bit add, which closes at the B0 period. The two outputs are
+sum + d0 and sum + (d0 + d1). Values past the miniblock's count are dropped,
+and the total is the sum of the counted values modulo 2^64. INT32 pages use the
+same 64-bit arithmetic, because only the low 32 bits are kept at the output.
+
+``lane_result`` packs four sums into a 256-bit word and writes the result
+buffer, two ``sram_64x256`` that hold 16 miniblocks of sums. Macro A holds values
+0 to 3 and macro B values 4 to 7 of each group of eight, so one read of both
+gives a whole output beat. Reads win, and a write waits in a small write buffer
+for a cycle without one. When the lane drains two miniblocks back to back, the
+reads take both macros for up to eight cycles while the unpacker makes a word
+every two cycles, so the unpacker holds a credit for each buffer entry and
+stalls when it has none. A miniblock must never be drained while one of its
+words still waits in the buffer, to avoid draining a stale sum. The miniblock's total goes to the top as
+soon as it is known. A lane starts a miniblock only while it holds a total
+credit, so at most four totals of each lane wait in the top.
+
+``lane_fixup`` keeps a two-entry base queue, one for the miniblock being drained
+and one for the next. It prefetches the first eight sums of the next miniblock
+with a nonzero count into a group register, and once it holds them and the
+base it sends one ``drain_ready`` pulse. After a grant at its ``drain_grant``
+pin in cycle g it adds the base with eight 64-bit adders and drives one 512-bit
+beat a cycle from cycle g + ``DRAIN_LATENCY`` (3) on, ceil(count / 8) beats,
+with no further handshake. The later groups are read one a cycle behind the
+first. INT32 results are
+sign-extended from bit 31. The base credit goes back after the last beat, or
+at once for a miniblock with a count of zero, which is retired without a
+``drain_ready`` pulse.
+
+Top
+---
+
+Scan
+~~~~
+
+``dde_scan`` keeps a four-entry total FIFO for each lane. When all four totals
+of a block are in and it holds a base credit of every lane, it forms the
+exclusive bases in two pipeline stages and sends all four in one cycle:
+
+* base 0 = C
+* base 1 = C + T0
+* base 2 = C + T0 + T1
+* base 3 = C + T0 + T1 + T2
+
+Here T0 to T3 are the lanes' totals and C is the carry from the previous
+block, and the carry for the next block is C + T0 + T1 + T2 + T3. At a page's
+first block (the totals carry ``tot_first``), C is taken from the first-value
+queue instead.
+The scan then returns one total credit to each lane, and a first-value credit
+when it used one. Without the base credit, an output stall would let block
+k + 1's bases overwrite block k's before lane 3 had drained, and lane 3's values
+would come out too large by a whole block's sum.
+
+Merge and output FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+``dde_merge`` takes the page events in order and builds each page's output. It
+counts the ``drain_ready`` pulses of each lane and grants the lanes in miniblock
+order, skipping miniblocks with a count of zero. It grants only when the output
+FIFO has room for the whole miniblock on top of every beat already granted, so
+``m_axis_tready`` never reaches a lane. Grants are spaced so that the beats of
+two lanes never meet.
+
+The page's first value goes in slot 0 of its first beat, and every lane beat is
+then shifted by one value slot, with slot 7 carried into slot 0 of the next
+output beat. Only a page's last miniblock can be partial, so the shift is the
+same for every beat of a page and no variable rotator is needed. A page of N
+values has ceil((N - 1) / 8) lane beats and ceil(N / 8) output beats. When N is
+1 modulo 8, the last output beat holds only the carried value and has no lane
+beat of its own. For that beat the merge reserves a FIFO entry and delays the
+next grant by a cycle. A page of 129 values, for example, gets 16 lane beats and
+leaves in 17 beats.
+
+A page with an error ends after the values of its good blocks with one beat that
+carries ``m_axis_tlast``, ``m_axis_tuser`` and no kept bytes. Every good block
+of such a page comes before the faulty one and is therefore full, so the page
+sends 1 + 128 x (good blocks) values before that beat, and the carried value
+makes a beat of its own. A page of zero values, or one whose
+page header failed, is that one beat alone (without ``m_axis_tuser`` for N = 0).
+
+Registers
+~~~~~~~~~
+
+``apb_bridge`` is the APB side, on ``apb_clk``, and ``dde_regs`` holds the
+control, status, sticky error and counter registers in the core domain. They
+talk through a four-phase request and acknowledge handshake with a ``sync_2ff``
+in each direction, so either side coming out of reset finds the other idle:
+
+1. The bridge loads the address, write data and direction into registers one
+   cycle before it raises the request. These registers have no reset and hold
+   until the handshake ends.
+2. The core sees the request, performs the whole access, loads the read-return
+   register on a read and raises the acknowledge.
+3. The bridge sees the acknowledge, ends the transfer with ``apb_pready`` and
+   drops the request.
+4. The core sees the request fall and drops the acknowledge, and the bridge sees
+   that before it starts the next access.
+
+A transfer therefore takes about four ``apb_clk`` cycles of wait states
+(estimate). The read-return register has no reset and loads only on a read, so a
+read whose acknowledge is already on its way when the core resets still returns
+the value read. While the bridge sees the core in reset, it ends every access
+with ``apb_pslverr`` and no effect.
+
+Pass-through
+~~~~~~~~~~~~
+
+``dde_passthru`` delays all 513 bits of ``nbr_in`` by exactly two ``core_clk``
+cycles, with no reset and no clock gate. Its first stage sits in the north edge
+strip and its second in the south strip.
+
+Port gating
+~~~~~~~~~~~
+
+Both resets are asserted asynchronously and released through a ``reset_sync``
+in their own domain, and every other register uses a synchronous reset from that
+output, because ASAP7 has no scan flop with an asynchronous clear. A synchronous
+reset alone would leave a ready or valid high until the next edge and complete
+one more transfer after the pin falls. So at the top ports ``s_axis_tready`` and
+``m_axis_tvalid`` are ANDed with the core ``reset_sync`` output, and
+``apb_pready`` with the APB one, and each drops as the pin falls. The top also
+gates ``s_axis_tvalid`` into the front end, and ``s_axis_tready`` at the port,
+with ``CTRL.enable``.
+
+Flow control
+------------
+
+Every queue that crosses a partition boundary is guarded by credits, returned as
+registered one-cycle pulses, and no ready signal crosses a boundary
+combinationally.
+
+================== ================== =================== ===================================
+credit             held by            after reset         returned when
+================== ================== =================== ===================================
+lane words         front end, a lane  ``LANE_WORDS`` 64   the lane has read an entry's last bits
+lane descriptors   front end, a lane  ``LANE_DESCS`` 4    the lane starts unpacking a miniblock
+totals             lane               ``TOTAL_CREDITS`` 4 the scan takes the block
+bases              scan, a lane       ``BASE_SLOTS`` 2    the lane drains a miniblock's last beat
+                                                          or retires a zero-count one
+page events        front end          ``PAGE_QUEUE`` 4    the merge takes an event
+first values       front end          ``FIRST_QUEUE`` 4   the scan takes a page's first block
+================== ================== =================== ===================================
+
+The drain has no credit. The merge counts ``drain_ready`` pulses and grants only
+a lane with a pulse in hand and only with room in its own FIFO.
+
+A page with no blocks (N of 0 or 1, or a failed page header) gives the lanes no
+work, so nothing downstream of the front end slows it, and a run of such pages
+with ``m_axis_tready`` low would overflow the page queue. The page-event credits
+stop this. The front end stops taking input when it must send a page event and
+holds no credit for it, so such pages wait at the input until the merge has
+closed earlier pages. Their window words are freed by the page-end event that
+the mover also receives.
+
+Latency and throughput
+----------------------
+
+From a block's last lane total to its first output value the limit is 12 cycles
+without back-pressure. The table follows one block, taking cycle 0 as the cycle
+in which the last total is at the lane's ``tot_valid`` pin. The lane announces
+the block with a ``drain_ready`` pulse, so the path makes two round trips
+through the top.
+
+===== ============== ======================================================
+cycle unit           register holding the block
+===== ============== ======================================================
+0     lane           total register (lane output)
+1     top            total FIFO (top input)
+2     scan           first adder stage
+3     scan           base register (top output)
+4     lane           base register (lane input)
+5     lane           ``drain_ready`` register (lane output)
+6     merge          ``drain_ready`` input register
+7     merge          grant register, ``drain_grant`` = g (top output)
+8     lane           grant register (lane input)
+9     lane           base added to the prefetched first eight sums
+10    lane           drain register, g + ``DRAIN_LATENCY`` (lane output)
+11    merge          merge register (input, shift and pack)
+12    output FIFO    port registers at the FIFO head, ``m_axis_tvalid`` (an
+                     empty FIFO passes a beat straight through)
+===== ============== ======================================================
+
+The first value is at the port 12 cycles after the total, which meets the limit
+with no cycle to spare. No register may be added on this path, so the top's
+long wires here (totals, bases, ``drain_ready``, grants and the drain buses) must
+each close in one cycle.
+
+In steady state a lane unpacks a full miniblock in 32 / ``LANE_RATE`` cycles,
+so the block gives 4 x ``LANE_RATE`` values a cycle, 8 at a rate of 2, up to
+width 31. The output matches it at one 8-value beat a cycle. From width 32 up
+the input bus sets the limit. A block of width w with a header of h bytes (5 to
+14) is 16 w + h bytes, so the input bus allows 4096 / (16 w + h) values a
+cycle:
+
+========== ============================ ===================================
+width      limit                        values a cycle (rate 2)
+========== ============================ ===================================
+0 to 31    lanes                        8
+32         input bus, 16.2 to 16.4      7.8 to 7.9
+           beats per 16 output cycles
+33         input bus                    7.6 to 7.7
+64         input bus                    about 4.0
+========== ============================ ===================================
+
+The lane bus carries no padding and one word a cycle, so it never limits before
+the input bus. The goals are shares of 4 x ``LANE_RATE``. The sustained workload
+(at least four pages of 64 blocks, INT32 and INT64, widths drawn from 0 to 32,
+output always ready) must reach 0.9875 of it (7.9 values a cycle at rate 2), and
+two pages of width-32 blocks must reach 0.96 (7.68), below the input bus's
+ceiling at that width. A run at widths 33 to 64 must come within 2% of the
+input bus's rate for its pages.
+
+Sizes
+-----
+
+The sizes below are derived for a rate of 2 and are estimates until the first
+synthesis and the workload run confirm them.
+
+Output FIFO
+    A grant decided in cycle d is in the grant register at d + 1, drains from
+    the lane at d + 4, sits in the merge register at d + 5 and in the port
+    register at d + 6. Taken by the sink there, its room is free for a decision
+    at d + 7. With a grant every four cycles at full rate, a new grant finds the
+    four beats of the grant before it and the last two of the one before that
+    still reserved, so with its own four it needs ten places, the port
+    registers and nine 512-bit entries behind them. The N = 1 mod 8 beat and
+    the error beat take the place of a delayed grant and need no more.
+
+Total FIFOs
+    Four entries a lane, one for each total credit. Totals wait there while the
+    scan lacks a base credit, and four let a lane unpack ahead of the drain by
+    enough to absorb the lanes' offset (lane 3 gets its words up to three
+    quarters of a block after lane 0) and short output stalls. The credit round
+    trip (about four cycles) is far shorter than the 16 cycles a lane spends on
+    a miniblock, so the credits never slow a lane in steady state.
+
+Base slots
+    Two a lane, for the miniblock being drained and the next. The second slot
+    lets the next miniblock prefetch and send ``drain_ready`` while the first
+    drains, so grants to a lane can follow each other.
+
+Page and first-value queues
+    Four entries each. A page has two events, so the page queue holds about two
+    pages. From the mover's page-end event to the page's last beat takes about
+    50 cycles, so pages of about three blocks or more run at full rate, and
+    shorter pages slow down, which no goal covers. The first-value queue is
+    used at the page's first block, about 20 cycles after the mover sends it,
+    and four entries cover that even for pages of one block.
+
+Lane buffer
+    64 entries, the depth of one ``rf_64x64``. A miniblock of width 64 takes up
+    to 9 entries, and the descriptor credits allow four queued miniblocks and
+    one being unpacked, 45 entries in all, so at full rate the word credits
+    never stop the mover before the descriptor credits do.
+
+Descriptors
+    Four a lane. The credit round trip is about five cycles (lane credit
+    register, front-end input register, mover, descriptor register, lane input
+    register), against 16 cycles per full miniblock. The rest lets the mover
+    run a few blocks ahead of a lane while it serves the other three.
+
+Result buffer
+    16 miniblock slots of 32 sums (64 entries in each macro, four sums an
+    entry). A lane holds at most one miniblock being unpacked, four whose
+    totals wait in or travel to the top, and two with a base in the lane, so no
+    more than seven slots are ever in use and the buffer cannot overflow.
+
+Write buffer
+    At least two words, enough for a single drain of four beats while the
+    unpacker writes a word every two cycles. Longer runs of drain reads stall
+    the unpacker through its credits, so a deeper buffer only saves stall
+    cycles and is never needed for correctness.
+
+Clocks, resets and modes
+------------------------
+
+==================== ========== ================================ ==========
+clock                port       functional                       shift
+==================== ========== ================================ ==========
+core clock           core_clk   0.9091 ns (A0), 0.8696 ns (B0)   10 ns
+APB clock            apb_clk    10 ns, asynchronous to core_clk  10 ns
+==================== ========== ================================ ==========
+
+Setup uncertainty is 25 ps on ``core_clk`` and 300 ps on ``apb_clk``, and hold
+uncertainty 8 ps on both. Timing is signed off at SS (0.63 V, 100 C) for setup
+and at SS and FF for hold, with 5% OCV on cells and nets.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, ``core_clk`` runs at 100 MHz and shifts the fifteen core
+chains, and ``apb_clk`` shifts the one APB chain (chain 15). Clock gates take
+``scan_en`` on their test enable, and ``test_mode`` holds every synchronized
+reset inactive. The ``reset_sync`` flops and the first stage of every
+synchronizer stay off the chains. The chains are listed in *Partition
+interfaces*, section "Scan chains".
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone leaves the other domain working.
+
+Core reset alone
+    From the moment ``core_rst_n`` falls, ``s_axis_tready`` and
+    ``m_axis_tvalid`` are low. Every page in flight is lost, including a page
+    partly sent on ``m_axis``, which is not completed. After the reset the
+    source must restart at a page boundary, with a page's first beat. The
+    registers return to their reset values. APB accesses to them end with
+    ``apb_pslverr`` and no effect until the bridge sees the core out of reset,
+    except that a read whose acknowledge was already on its way returns the
+    value read. The pass-through has no reset and keeps running.
+
+APB reset alone
+    Decoding goes on, and the registers keep their values because they live in
+    the core domain. A transfer in flight is abandoned. The core performs a
+    write caught in the reset either whole or not at all, because the address,
+    data and direction it reads have no reset and do not change while its
+    request is up. ``apb_pready`` is low from the moment ``apb_rst_n`` falls.
+
+Both resets
+    Everything but the pass-through returns to its reset state, and the two may
+    be released in either order.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must be held for at least four ``apb_clk`` periods (40 ns), the
+longer of what its own domain and the handshake need.
+
+The core reset must reach the bridge, which then ends a pending access and drops
+its request before the core leaves reset. The reset can fall anywhere in an
+``apb_clk`` period (1 period), crosses the ``sync_2ff`` (2 periods), and the
+bridge drops its request on the next edge (1 period), 4 periods in all. The core
+logic itself needs far less. The ``reset_sync`` output falls at once, each
+partition registers it once, and every register clears on the next edge, about
+three ``core_clk`` cycles (2.7 ns). On release the ``reset_sync`` adds two more
+core edges, as long as the core's request synchronizer needs to pass the
+dropped request, so the core finds the bridge idle when it leaves reset.
+
+The APB reset must let the core see the request fall and drop its acknowledge,
+and that low acknowledge must cross back before the bridge leaves reset. The
+request register clears at the first ``apb_clk`` edge (1 period). The core sees
+it fall through its ``sync_2ff`` and drops the acknowledge in about three
+``core_clk`` cycles, which we round up to 1 period. The bridge's ``sync_2ff``
+then needs 2 periods, 4 periods in all.
+
+Both resets together need the same 40 ns, with both clocks running.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``core_rst_n`` rises, ``s_axis_tready`` rises within a few ``core_clk``
+cycles (the ``reset_sync`` stages and the partition's reset register), and a beat
+offered in the first cycle simply waits for it. The bridge learns that the core
+has left reset through its synchronizer, within four ``apb_clk`` periods. An APB
+access in that time ends either with ``apb_pslverr`` and no effect or normally,
+and later ones end normally. After ``apb_rst_n`` rises the core is idle, so an
+access in the first cycle waits for ``apb_pready`` while the ``reset_sync``
+releases and then completes normally.
+
+Floorplan
+---------
+
+The data flow runs west to east. The front end stands against the west edge over
+the full height, its four SRAMs in a 2 x 2 array against its west side with
+their pins facing east to its logic. East of it the four lanes sit in two rows
+around a horizontal top spine that runs from the front end to the east edge,
+lanes 0 and 2 in the north row and lanes 1 and 3 in the south row. Each lane has
+its macros in a row along the edge away from the spine and its pins on the two
+edges toward the die's centre, where the lane bus, the totals and bases and the
+four drain buses meet the scan and the merge. The merged beats run east to the
+output FIFO in a strip along the east edge.
+
+======= ======== =============== ============================================
+lane    row      orientation     pins face
+======= ======== =============== ============================================
+0       north    R0              south (spine) and east (centre)
+1       south    MX              north (spine) and east
+2       north    MY              south (spine) and west (centre)
+3       south    R180            north (spine) and west
+======= ======== =============== ============================================
+
+Utilization is the standard-cell area (taps and buffers in, fill and decap out)
+over the core less the macros, so a region's area is its macros plus its cells
+at the required utilization. The figures are estimates before synthesis.
+
+============= ============ ============ =========== ============ ==========
+region        cells (um2)  macros (um2) utilization area (um2)   size (um)
+============= ============ ============ =========== ============ ==========
+lane          3,000        4,048        47%         10,400       128 x 82
+front end     2,800        5,617        50%         11,200       54 x 208
+top           4,200        none                     19,000
+die                                                 72,000       344 x 210
+============= ============ ============ =========== ============ ==========
+
+The top's cells come from its flops, about 5,200 in the output FIFO, 1,026 in
+the pass-through, 1,000 in the total FIFOs and about 2,000 more, which puts it
+near 17,000 cells. The first synthesis corrects these sizes.
+
+The spine is sized from the cut through the die's centre. Over the lanes the top
+has only M7, which runs north-south, so every east-west top wire must cross the
+centre line inside the spine: the lane bus to lanes 2 and 3 (about 340 wires),
+one 512-bit drain bus, the scan's totals and carry (about 130), and the
+grants and credits, about 1,000 in all. The horizontal layers give:
+
+* M4, 48 nm pitch: 20.8 tracks per um
+* M6, 64 nm pitch: 15.6 tracks per um, less about a sixth under the power
+  straps, 13.0
+* M2, seven tracks per 270 nm row: 25.9 tracks per um, of which we count a fifth
+  because the spine's own cells use the rest, 5.2
+
+That is 39 tracks per um, and 29 after the global router's layer adjustment of
+0.25, so the 1,000 wires need 34 um of spine.
+
+Across the die, 82 + 34 + 82 um of lanes and spine and a strip of about 5 um on
+each of the north and south edges give 208 um, the front end's height, inside a
+die about 210 um tall. Along it, 54 um of front end and 2 x 128 um of lanes leave
+34 um for the west strip (page input buffers), the channel between the front end
+and the west lanes (APB request and acknowledge to the registers at the spine's
+west end), the plain channel between the lane columns, and the east strip, which
+takes the largest share because it holds the output FIFO. Plain channels are at
+most 12 um wide. The die of about 344 x 210 um has a ratio of 1.64, and the
+outline is fixed at RTL freeze from the first placed sizes.
+
+The pass-through runs on M7 over the west lane column, away from the centre. Its
+first stage is in the north strip and its second in the south strip, so the 513
+wires have a full cycle between the stages and only a few micrometres to each
+port. The north strip also holds the APB bridge next to its pins near the west
+corner, and the south strip the test ports' buffers.
+
+============================ ==========================================
+ports                        edge
+============================ ==========================================
+page input                   west
+result output                east
+``nbr_in``                   north, over the west lane column
+``nbr_out``                  south, over the west lane column
+APB                          north, near the west corner
+clocks and resets            north
+test                         south
+============================ ==========================================
+
+Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power
+only.
+
+Power grid
+----------
+
+Every level has M1 and M2 rails under the standard-cell rows and M5 and M6
+straps. The top adds M8 and M9 over the whole die, fed from bump points on a
+40 um grid, and reaches the partitions' M6 straps through via stacks across M7.
+The 3% static drop limit is shared out between the levels, whose drops add: 2%
+for the top and 1% for each partition. For IR analysis each single-port macro
+draws 4 mW and each ``rf_64x64`` 1.5 mW, so the macros draw 16 mW in the front
+end and 14 mW in each lane.
+
+Clock trees
+-----------
+
+Each level builds its own ``core_clk`` tree. The SRAM clock
+pins are on the same tree as the registers around them, so a macro's access is
+timed against the registers that launch and capture it. Each partition's
+insertion delay, measured at its ``core_clk`` pin, is a target for the top's
+tree, which delays its own registers to match so that registers on both sides of
+a partition port are clocked together. ``apb_clk`` has a small tree of its own
+in the top, for the bridge and the APB chain.
+
+Timing
+------
+
+Every partition port is registered on both sides, with only buffers between a
+port register and its pin, so each top-level wire gets most of a cycle. The long paths we expect are the lane's funnel into the
+accumulator, the prescan's varint search, the mover's rotator, the fixup adders
+behind the result SRAM, the scan adders and the merge's wires. The macros have
+only a typical view, so their timing takes a 10% derate. They give data 240 ps
+after the clock with the derate, and need about 50 ps of hold at every pin, so
+their outputs are registered before any logic and their inputs get hold buffers.
+
+A0 is built for B0. The flow repairs setup with a 30 ps margin and keeps SLVT
+under 10% of the cells at each level, so the B0 ECO starts about 10 ps from
+closure at most (the period shrinks by 39.5 ps). The limit of 25% SLVT at every level holds in both revisions, and the port budgets
+are fixed in nanoseconds, so they still hold at 0.8696 ns.
+
+After netlist freeze the RTL, the floorplan, the pins, the macros, the partition
+budgets and the clock tree stay as they are. The B0 ECO may resize cells, swap
+their Vt and add buffers. At each level it may move at most 3% of the standard
+cells and add or resize at most 5%, and it adds or removes no flop.
