@@ -49,15 +49,28 @@ module lane_result
   assign complete = sum_valid && sum_mask != '0
                     && (sum_end || sum_column == '1);
 
-  // Sums go straight into the entry at the tail, so a word is assembled in
-  // place and the tail moves on once it is complete.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANE_RATE; j++) begin
-      if (sum_valid && sum_mask[j]) begin
-        entry_data[tail][64 * (2'(sum_column * LANE_RATE + j)) +: 64] <= sum_data[j];
+  // word being packed
+  logic [255:0] pack_word;
+  logic [255:0] pack_next;
+
+  always_comb begin
+    pack_next = pack_word;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int j = 0; j < LANE_RATE; j++) begin
+        if (sum_mask[j] && (int'(sum_column) * LANE_RATE + j) % 4 == slot) begin
+          pack_next[64 * slot +: 64] = sum_data[j];
+        end
       end
     end
+  end
+
+  // A word goes into the entry at the tail whole, once it is complete.
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      pack_word <= pack_next;
+    end
     if (complete) begin
+      entry_data[tail] <= pack_next;
       entry_addr[tail] <= {block_slot, word[2:1]};
       entry_b[tail]    <= word[0];
       entry_end[tail]  <= sum_end;

@@ -3,7 +3,7 @@ design = "designs/scheat_dde.json"
 patience = 3
 
 [files]
-synth = "build/scheat_dde/synth/scheat_dde.v"
+synth = "build/scheat_dde/synth/netlist.v"
 def = "build/scheat_dde/final/scheat_dde.def"
 gds = "build/scheat_dde/final/scheat_dde.gds"
 
@@ -32,3 +32,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "dde_lane"
+lef = "build/dde_lane/views/dde_lane.lef"
+lib = { slow = "build/dde_lane/views/dde_lane_slow.lib", fast = "build/dde_lane/views/dde_lane_fast.lib" }
+gds = "build/dde_lane/final/dde_lane.gds"
+
+[[macro]]
+name = "dde_front"
+lef = "build/dde_front/views/dde_front.lef"
+lib = { slow = "build/dde_front/views/dde_front_slow.lib", fast = "build/dde_front/views/dde_front_fast.lib" }
+gds = "build/dde_front/final/dde_front.gds"

@@ -1,0 +1,40 @@
+include = "signoff/dde_front.limits.toml"
+design = "designs/dde_front.json"
+
+[files]
+synth = "build/dde_front/synth/netlist.v"
+def = "build/dde_front/final/dde_front.def"
+gds = "build/dde_front/final/dde_front.gds"
+
+# Partition port budgets: every port is registered on both sides, and the
+# top's wire between the two registers gets 60% of the period
+[[timing.port]]
+name = ["core_clk", "rst_n"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_front_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_front_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
