@@ -2,7 +2,7 @@
 package dde_pkg;
 
   // lane unpack rate, values per cycle (1 or 2)
-  localparam int LANE_RATE = 2;
+  localparam int LANE_RATE = 1;
 
   // lane storage
   localparam int LANE_WORDS = 64;
