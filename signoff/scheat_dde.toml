@@ -36,11 +36,11 @@ reason = "scan chains are stitched after placement"
 [[macro]]
 name = "dde_lane"
 lef = "build/dde_lane/views/dde_lane.lef"
-lib = { slow = "build/dde_lane/views/dde_lane_slow.lib", fast = "build/dde_lane/views/dde_lane_fast.lib" }
+lib = { slow = "build/dde_lane/views/dde_lane_slow.lib", typical = "build/dde_lane/views/dde_lane_typical.lib", fast = "build/dde_lane/views/dde_lane_fast.lib" }
 gds = "build/dde_lane/final/dde_lane.gds"
 
 [[macro]]
 name = "dde_front"
 lef = "build/dde_front/views/dde_front.lef"
-lib = { slow = "build/dde_front/views/dde_front_slow.lib", fast = "build/dde_front/views/dde_front_fast.lib" }
+lib = { slow = "build/dde_front/views/dde_front_slow.lib", typical = "build/dde_front/views/dde_front_typical.lib", fast = "build/dde_front/views/dde_front_fast.lib" }
 gds = "build/dde_front/final/dde_front.gds"

@@ -1,0 +1,138 @@
+# Scheat-DDE implementation: synthesis, floorplan and placement per level
+
+LEVELS := dde_lane dde_front scheat_dde
+PARTITIONS := dde_lane dde_front
+BUILD := build
+PYTHON ?= python3
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+SDC_dde_lane := constraints/dde_lane_func.sdc constraints/dde_lane_shift.sdc constraints/partition.sdc
+SDC_dde_front := constraints/dde_front_func.sdc constraints/dde_front_shift.sdc constraints/partition.sdc
+SDC_scheat_dde := constraints/scheat_dde_func.sdc constraints/scheat_dde_shift.sdc constraints/scheat_dde.sdc
+
+# The top is synthesized with the partitions as black boxes and placed
+# with their placed views.
+BLACKBOXES_scheat_dde := $(PARTITIONS)
+VIEWS_scheat_dde := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_slow.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
+
+.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) route-scheat_dde
+.DELETE_ON_ERROR:
+FORCE:
+
+all: place-all
+
+# Content stamps
+# A stage's STAGE.sum holds the checksums of what the stage reads and is
+# rewritten only when they change, so a stage reruns on new content and
+# never on a file's date alone.
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.sum: FORCE
+	$$(call checksum,$$(RTL) $$(SDC_$(1)) tools/synthesis.tcl)
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,rtl,rtl/dde_pkg.sv,$$(BLACKBOXES_$(1)))
+	sha256sum $(BUILD)/$(1)/synth/netlist.v > $$@
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done $$(VIEWS_$(1)) FORCE
+	$$(call checksum,$(BUILD)/$(1)/synth/netlist.v $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(VIEWS_$(1)))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sum
+	$$(call layout,$(1),flow/lib/run_floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
+	sha256sum $(BUILD)/$(1)/floorplan.odb > $$@
+
+$(BUILD)/$(1)/global_place.sum: $(BUILD)/$(1)/floorplan.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/floorplan.odb $$(FLOW_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/global_place.done: $(BUILD)/$(1)/global_place.sum
+	$$(call layout,$(1),flow/lib/run_global_place.tcl,$(BUILD)/$(1)/global_place.log)
+	sha256sum $(BUILD)/$(1)/global_place.odb > $$@
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/global_place.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/global_place.odb $$(FLOW_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sum
+	$$(call layout,$(1),flow/lib/run_place.tcl,$(BUILD)/$(1)/place.log)
+	sha256sum $(BUILD)/$(1)/place.odb > $$@
+
+$(BUILD)/$(1)/clock.sum: $(BUILD)/$(1)/place.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/place.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+
+$(BUILD)/$(1)/clock.done: $(BUILD)/$(1)/clock.sum
+	$$(call layout,$(1),flow/lib/run_clock.tcl,$(BUILD)/$(1)/clock.log)
+	sha256sum $(BUILD)/$(1)/clock.odb > $$@
+
+synth-$(1): $(BUILD)/$(1)/synth.done
+floorplan-$(1): $(BUILD)/$(1)/floorplan.done
+global-place-$(1): $(BUILD)/$(1)/global_place.done
+place-$(1): $(BUILD)/$(1)/place.done
+clock-$(1): $(BUILD)/$(1)/clock.done
+
+# signoff's early check on the placed DEF
+early-$(1): $(BUILD)/$(1)/place.done
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/$(1)/early
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views
+# LEF from the placed partition, and one Liberty model per corner, each
+# written in a session with only that corner loaded.
+define view_rules
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/place.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib &: $(BUILD)/$(1)/views.sum
+	mkdir -p $(BUILD)/$(1)/views
+	CORNER=slow $$(call layout,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views/slow.log)
+	CORNER=fast $$(call layout,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views/fast.log)
+	CORNER=typical $$(call layout,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views/typical.log)
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# top-level global route for congestion
+$(BUILD)/scheat_dde/route.sum: $(BUILD)/scheat_dde/place.done FORCE
+	$(call checksum,$(BUILD)/scheat_dde/place.odb $(FLOW_LIB) flow/scheat_dde/setup.tcl)
+
+$(BUILD)/scheat_dde/route.done: $(BUILD)/scheat_dde/route.sum
+	$(call layout,scheat_dde,flow/lib/run_global_route.tcl,$(BUILD)/scheat_dde/global_route.log)
+	sha256sum $(BUILD)/scheat_dde/global_route.odb > $@
+
+route-scheat_dde: $(BUILD)/scheat_dde/route.done
+
+synth-all: $(foreach l,$(LEVELS),synth-$(l))
+place-all: $(foreach l,$(LEVELS),place-$(l))
+
+# Lane size at both unpack rates, from a copy of the package
+$(BUILD)/dde_lane/rate%/dde_pkg.sv: rtl/dde_pkg.sv
+	mkdir -p $(@D)
+	sed -e 's/LANE_RATE = [0-9]*;/LANE_RATE = $*;/' $< > $@
+	grep -q 'LANE_RATE = $*;' $@
+
+$(BUILD)/dde_lane/rate%/synth/netlist.v: $(BUILD)/dde_lane/rate%/dde_pkg.sv $(RTL) $(SDC_dde_lane) tools/synthesis.tcl
+	$(call synthesize,dde_lane,$(BUILD)/dde_lane/rate$*/synth,constraints/dde_lane_func.sdc,rtl,$<,)
+
+.SECONDARY: $(BUILD)/dde_lane/rate1/dde_pkg.sv $(BUILD)/dde_lane/rate2/dde_pkg.sv
+
+lane-rates: $(BUILD)/dde_lane/rate1/synth/netlist.v $(BUILD)/dde_lane/rate2/synth/netlist.v
+	$(PYTHON) scripts/cell_report.py $(BUILD)/dde_lane/rate1/synth $(BUILD)/dde_lane/rate2/synth
+
+# CI: the lane through placement (each step stops on an unmatched
+# constraint, an unconstrained endpoint, an illegal macro or an open supply
+# pin), its floorplan and scan targets, then the placed netlist against the RTL
+ci-flow: $(BUILD)/dde_lane/place.done
+	$(PYTHON) scripts/check_floorplan.py dde_lane $(BUILD)/dde_lane/place.def
+	$(call equivalence,dde_lane,$(BUILD)/dde_lane/place.v,$(BUILD)/dde_lane/equivalence)
+
+clean-build:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))

@@ -1,0 +1,8 @@
+# dde_front, scan shift at 100 MHz
+set period 10000
+set scan_shift 1
+source [file join [file dirname [info script]] partition.sdc]
+
+# macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]

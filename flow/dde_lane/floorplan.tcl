@@ -1,0 +1,51 @@
+# dde_lane floorplan, drawn as lane 0 (north-west): the spine lies south, the
+# die's centre south-east. Lanes 1 to 3 are this layout mirrored.
+
+# Outline
+# The die is 138.24 x 91.26 um with a core 1.08 um inside it. The core
+# (136.08 x 89.10 um) holds the six macros (4,048 um2) and gives the placed
+# cells (3,800 um2 at one value a cycle, with scan, taps and repair) 47% of
+# the rest. Its width
+# comes from the die's 1.6 ratio with two lane rows, the spine and the edge
+# strips, and leaves the macro row its two pin channels.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area {0 0 138.24 91.26} \
+  -core_area {1.08 1.08 137.16 90.18}
+source $platform/openRoad/make_tracks.tcl
+
+# Macro row along the north edge
+# Every macro pin sits on one vertical edge (M4), so the macros face each
+# other in pairs across a channel of cells that opens south to the logic.
+# The register files stand two high, RF0 over RF1 facing RF2 over RF3. The
+# result RAMs carry 521 pins each, so their channel is the wider one. Both
+# channels keep rows of over 14 um, which still get taps.
+lassign [core_edges] core_left core_bottom core_right core_top
+set register_files [instances_of fakeregfile_64x64]
+set result_rams [instances_of fakeram7_64x256]
+if {[llength $register_files] != 4 || [llength $result_rams] != 2} {
+  error "lane macros: [llength $register_files] register files, [llength $result_rams] result RAMs"
+}
+set file_channel 20.0
+set ram_channel 30.0
+set file_height [height_of [lindex $register_files 0]]
+set file_width [width_of [lindex $register_files 0]]
+set x $core_left
+foreach {upper lower orient} [list {*}[lrange $register_files 0 1] MY {*}[lrange $register_files 2 3] R0] {
+  lassign [place_fixed $upper $x [expr {$core_top - $file_height}] $orient] x y
+  place_fixed $lower $x [expr {$y - $file_height}] $orient
+  set x [expr {$x + $file_width + ($orient eq "MY" ? $file_channel : 2 * $macro_halo)}]
+}
+lassign $result_rams ram_a ram_b
+place_fixed $ram_a $x [expr {$core_top - [height_of $ram_a]}] MY
+set x [expr {$x + [width_of $ram_a] + $ram_channel}]
+place_fixed $ram_b $x [expr {$core_top - [height_of $ram_b]}] R0
+set x [expr {$x + [width_of $ram_b]}]
+if {$x > $core_right + 0.01} { error "macro row is [format %.2f [expr {$x - $core_left}]] um, wider than the core" }
+
+# Pins, placed once the grid is in
+# Every pin faces the spine. They fill the east 100 um of the south edge,
+# nearest the die's centre, on M5 and M3.
+proc place_level_pins {} {
+  set_io_pin_constraint -region bottom:37-137 -pin_names [ports_matching *]
+  place_pins -hor_layers {M4} -ver_layers {M5 M3} -corner_avoidance 1.0
+}

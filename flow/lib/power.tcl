@@ -1,0 +1,64 @@
+# Taps and the partition supply grid
+
+# Taps every 20 um in each row, and at both ends of every row piece, so
+# that no cell is more than 30 um from a tap even beside macros. Rows within
+# the halo of a macro go, and so do pieces under 14 um, which would get no tap.
+proc insert_taps {halo} {
+  tapcell -distance 20 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo \
+    -row_min_width 14
+}
+
+proc supply_connections {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Partition grid: M1 and M2 rails under the rows, M5 and M6 straps, and the
+# M6 straps as the block's supply pins for the top. The macros' M4 supply
+# bars are joined by the M5 straps that pass over them.
+proc partition_grid {} {
+  supply_connections
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid macros -layers {M4 M5}
+  pdngen
+}
+
+# Top grid: rails and M5 and M6 straps where the top has its own cells, M7
+# straps over everything to reach the partitions' M6 pins, and an M8 and M9
+# mesh on the 40 um bump grid over the whole die.
+proc top_grid {} {
+  supply_connections
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # pdngen's default via arrays break the deck's cut spacing above M6
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  pdngen
+}

@@ -1,0 +1,16 @@
+# Global route of the placed design, for congestion and overflow
+source flow/lib/setup.tcl
+
+read_db $build/place.odb
+read_constraints constraints/${level}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/congestion.rpt \
+  -guide_file $build/global_route.guide
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build/global_route.odb

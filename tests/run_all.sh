@@ -1,0 +1,53 @@
+#!/bin/bash
+# The project's test command: model, unit benches, the top testbench with its
+# coverage and mutants, the lane's flow through placement with its
+# equivalence check, and the early sign-off checks of every level.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# a sign-off run: its exit code is 0 for PASS, OPEN and PARTIAL
+verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -3 "$log"
+  return $status
+}
+
+step model python3 -m pytest -q tests/test_model.py
+step cases python3 -m model.check_cases
+step unit_lane bash tests/unit/run_lane.sh
+step unit_front sh tests/unit/run_front.sh
+step unit_top bash tests/unit/run_top.sh
+step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench -j 8
+step flow_lane make ci-flow
+step early_lane verdict build/ci/early_lane.signoff signoff/dde_lane.toml \
+  --early build/dde_lane/place.def --out build/ci/early_lane -j 8
+step synth_front make synth-dde_front
+step early_front verdict build/ci/early_front.signoff signoff/dde_front.toml \
+  --early build/dde_front/synth/netlist.v --out build/ci/early_front -j 8
+step synth_top make synth-scheat_dde
+step early_top verdict build/ci/early_top.signoff signoff/scheat_dde.toml \
+  --early build/scheat_dde/synth/netlist.v --out build/ci/early_top -j 8
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
