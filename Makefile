@@ -136,3 +136,8 @@ ci-flow: $(BUILD)/dde_lane/place.done
 
 clean-build:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+# the README's test command
+.PHONY: test
+test:
+	bash tests/run_all.sh
