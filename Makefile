@@ -1,5 +1,6 @@
 # Scheat-DDE implementation: synthesis, floorplan and placement per level
 
+.DEFAULT_GOAL := all
 LEVELS := dde_lane dde_front scheat_dde
 PARTITIONS := dde_lane dde_front
 BUILD := build
