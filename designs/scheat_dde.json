@@ -82,7 +82,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dde_lane",
+    "dde_front"
   ],
   "platform": "asap7",
   "flow": {

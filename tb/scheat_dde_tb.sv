@@ -219,6 +219,40 @@ module scheat_dde_tb;
     exp_len = exp_end;
   endtask
 
+  // Error code of each page, from the E lines of a case's lane file.
+  int page_error [MAX_PAGES];
+
+  task automatic load_error_codes(input string name, input int first_page, input int end_page);
+    string path;
+    string line;
+    int fd;
+    int page;
+    int code;
+    int good;
+
+    path = {case_dir, name, ".lanes.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("cannot read %s", path));
+    page = first_page;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && line[0] == "E") begin
+        if ($sscanf(line, "E %d %d", code, good) != 2 || code < 0 || code > 3)
+          fail($sformatf("%s: bad end line '%s'", path, line));
+        if (page == end_page)
+          fail($sformatf("%s has more end lines than the case has pages", path));
+        if ((code != 0) != exp_mem[exp_page_start[page + 1] - 1][OUT_USER])
+          fail($sformatf("%s: page %0d has error code %0d, but its last expected beat has tuser %b", path,
+                         page - first_page, code, exp_mem[exp_page_start[page + 1] - 1][OUT_USER]));
+        page_error[page] = code;
+        page++;
+      end
+    end
+    $fclose(fd);
+    if (page != end_page)
+      fail($sformatf("%s has %0d end lines for %0d pages", path, page - first_page, end_page - first_page));
+  endtask
+
   function automatic longint values_of(input int first_page, input int end_page);
     longint total;
     total = 0;
@@ -850,6 +884,9 @@ module scheat_dde_tb;
     int first;
     int last;
     int errors;
+    int kinds [4];
+    logic [31:0] flags;
+    logic [31:0] data;
     logic [579:0] closing;
 
     load_case("errors", first, last);
@@ -873,6 +910,35 @@ module scheat_dde_tb;
     reset_both(100.0);
     stream(first, last, 0);
     wait_done(2000);
+    expect_reg(ADDR_ERR_STATUS, 32'h7, 32'h7);
+    apb_write(ADDR_ERR_STATUS, 32'h7);
+    expect_reg(ADDR_ERR_STATUS, 32'h0, 32'h7);
+
+    // ERR_STATUS after each page alone, cleared in between
+    load_error_codes("errors", first, last);
+    for (int code = 1; code <= 3; code++) begin
+      kinds[code] = 0;
+      for (int page = first; page < last; page++)
+        if (page_error[page] == code)
+          kinds[code]++;
+      if (kinds[code] == 0)
+        fail($sformatf("case errors has no page with error code %0d", code));
+    end
+    for (int page = first; page < last; page++) begin
+      stream(page, page + 1, 0);
+      wait_done(2000);
+      flags = page_error[page] == 0 ? 32'h0 : 32'h1 << (page_error[page] - 1);
+      apb_read(ADDR_ERR_STATUS, data);
+      if ((data & 32'h7) !== flags)
+        fail($sformatf("ERR_STATUS is %h after case errors page %0d alone (error code %0d), expected %h", data,
+                       page - first, page_error[page], flags));
+      if (flags != 0) begin
+        apb_write(ADDR_ERR_STATUS, flags);
+        expect_reg(ADDR_ERR_STATUS, 32'h0, 32'h7);
+      end
+    end
+    $display("ERR_STATUS checked page by page: %0d page header, %0d block header, %0d truncated", kinds[1],
+             kinds[2], kinds[3]);
   endtask
 
   task automatic test_stalls();
@@ -892,6 +958,11 @@ module scheat_dde_tb;
     int short_first;
     int short_end;
     int page;
+    int restart;
+    int released;
+    int taken;
+    int idle;
+    int waited;
     int write_cycles;
     realtime start;
     logic [31:0] ignored;
@@ -972,6 +1043,58 @@ module scheat_dde_tb;
       wait_done(2000);
     end
     $display("both resets in each of %0d APB cycles of a write: block recovered each time", write_cycles + 2);
+
+    // Core reset while every lane holds queued miniblocks. The output is held
+    // on a page of many blocks until the input stops, so the queues behind it
+    // are full, and the pages after the reset are checked value by value.
+    for (int point = 0; point < 4; point++) begin
+      case (point)
+        0: begin
+          page = multi_first + 1;
+          released = 0;
+        end
+        1: begin
+          page = multi_first + 6;
+          released = 3;
+        end
+        2: begin
+          page = multi_first + 8;
+          released = 40;
+        end
+        default: begin
+          page = multi_first + 9;
+          released = 100;
+        end
+      endcase
+      if (exp_page_start[page + 1] - exp_page_start[page] <= released + 64)
+        fail($sformatf("case multi page %0d is too short to hold work in every lane", page - multi_first));
+      snk_until = exp_page_start[page] + released;
+      snk_mode = READY_UNTIL;
+      stream(page, multi_end, 0);
+      taken = -1;
+      idle = 0;
+      waited = 0;
+      while (idle < 200) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 20000)
+          fail($sformatf("input still moving 20000 cycles after m_axis_tready fell in case multi page %0d",
+                         page - multi_first));
+        idle = in_taken == taken ? idle + 1 : 0;
+        taken = in_taken;
+      end
+      if (snk_idx != snk_until)
+        fail($sformatf("%0d beats of case multi page %0d left, %0d were let out", snk_idx - exp_page_start[page],
+                       page - multi_first, released));
+      core_cycles(pick(40));
+      snk_mode = READY_HOLD;
+      restart = point % 2 == 0 ? page : multi_first;
+      core_reset_in_traffic(restart, multi_end, point < 2 ? RESET_MIN_NS : 60.0, 1'b0);
+      snk_mode = READY_ALWAYS;
+      wait_done(2000);
+      $display("core reset with case multi page %0d held after %0d beats: pages %0d to %0d decoded after it",
+               page - multi_first, released, restart - multi_first, multi_end - multi_first - 1);
+    end
   endtask
 
   task automatic test_apb_reset();
