@@ -43,16 +43,22 @@ module dde_merge
   output logic             holds_beat
 );
 
-  // Output FIFO size. A beat is reserved when its grant is decided (cycle d).
-  // The grant register shows it at d+1, the lane drains it at
-  // d+1+DRAIN_LATENCY, the merge register holds it at d+2+DRAIN_LATENCY and
-  // the port register at d+3+DRAIN_LATENCY. Taken by the sink in that cycle,
-  // its room is free again for a decision at d+4+DRAIN_LATENCY = d+7. At one
-  // beat a cycle, the grant at d sees all four beats of the grant at d-4 and
-  // the last two of the grant at d-8 still reserved, so four more beats need
-  // 4 + 4 + 2 = 10 places: the port registers and nine storage entries.
-  localparam int CAPACITY = DRAIN_LATENCY + 7;
-  localparam int STORE_ENTRIES = CAPACITY - 1;
+  // Output FIFO size. A beat's place is reserved when its grant is decided
+  // (cycle d). The grant register shows it at d+1, the lane drains it at
+  // d+1+DRAIN_LATENCY and the merge register holds it at d+2+DRAIN_LATENCY.
+  // In that cycle it leaves the ring for the output stage, so its place is
+  // free again for a decision at d+3+DRAIN_LATENCY = d+6, and beat k of a
+  // miniblock frees its place at d+6+k. The port and skid registers only take
+  // beats whose place is already free, so they add no cycle to this loop.
+  //
+  // A lane unpacks a 32-value miniblock in 32 / LANE_RATE cycles, so the four
+  // lanes want one grant every 8 / LANE_RATE cycles. At LANE_RATE = 1 a grant
+  // at d finds only beat 3 of the grant at d-8 still reserved, and 1 + 4 = 5
+  // places sustain the rate. At LANE_RATE = 2 a grant at d finds all four
+  // beats of the grant at d-4 and beat 3 of the grant at d-8, so it needs
+  // 4 + 1 + 4 = 9. Both are DRAIN_LATENCY + 10 - GRANT_INTERVAL.
+  localparam int GRANT_INTERVAL = 8 / LANE_RATE;
+  localparam int CAPACITY = DRAIN_LATENCY + 10 - GRANT_INTERVAL;
   localparam int SPACE_BITS = $clog2(CAPACITY + 1);
 
   // page events, an end event keeps its code and block count in the count field
@@ -266,17 +272,16 @@ module dde_merge
   end
 
   // output room and lane readiness
-  logic                  port_pop;
+  logic                  room_freed;
   logic [SPACE_BITS-1:0] space_taken;
 
-  assign port_pop = out_valid && out_ready;
   assign space_taken = grant ? SPACE_BITS'(miniblock_beats) : SPACE_BITS'(tail_issue);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       space <= SPACE_BITS'(CAPACITY);
     end else begin
-      space <= space - space_taken + SPACE_BITS'(port_pop);
+      space <= space - space_taken + SPACE_BITS'(room_freed);
     end
   end
 
@@ -421,7 +426,7 @@ module dde_merge
     end
   end
 
-  dde_out_fifo #(.ENTRIES(STORE_ENTRIES)) u_fifo (
+  dde_out_fifo #(.ENTRIES(CAPACITY)) u_fifo (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .in_valid   (merge_valid),
@@ -435,11 +440,15 @@ module dde_merge
     .out_last   (out_last),
     .out_user   (out_user),
     .out_ready  (out_ready),
+    .room_freed (room_freed),
     .holds_beat (holds_beat)
   );
 
   // counter events and credits
+  logic       port_pop;
   logic [3:0] keep_total;
+
+  assign port_pop = out_valid && out_ready;
 
   always_comb begin
     keep_total = 4'd0;
@@ -468,7 +477,7 @@ module dde_merge
     end
   end
 
-  assign page_open = state != PAGE_IDLE || event_ready || space != SPACE_BITS'(CAPACITY);
+  assign page_open = state != PAGE_IDLE || event_ready || space != SPACE_BITS'(CAPACITY) || holds_beat;
 
   // a lane drains exactly in the slots scheduled for it
   drain_in_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) drain_valid == slot_lane[LAST]);

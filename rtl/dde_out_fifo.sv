@@ -1,9 +1,12 @@
-// Result FIFO. The output port registers are the head, and the storage behind
-// them is a ring of ENTRIES beats. A beat that finds the storage empty and the
-// port registers free goes straight into the port registers. The merge only
-// writes beats it has reserved room for, so there is no full flag.
+// Result FIFO: a ring of ENTRIES beats, then a skid register and the port
+// register. A beat leaves the ring whenever the skid register is empty, into
+// the port register if that is free and into the skid register if not. The
+// move depends on registers alone, and out_ready only decides whether the port
+// register keeps its beat. The merge writes only beats it has reserved room
+// for and frees the room as a beat leaves the ring, which is why there is no
+// full flag.
 module dde_out_fifo #(
-  parameter int ENTRIES = 9
+  parameter int ENTRIES = 5
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -23,6 +26,7 @@ module dde_out_fifo #(
   output logic         out_user,
   input  logic         out_ready,
 
+  output logic         room_freed,
   output logic         holds_beat
 );
 
@@ -35,15 +39,31 @@ module dde_out_fifo #(
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;
 
-  logic load_port;
-  logic from_store;
-  logic bypass;
-  logic store_write;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [9:0]   skid_side;
 
-  assign load_port = !out_valid || out_ready;
-  assign from_store = load_port && count != '0;
-  assign bypass = load_port && count == '0 && in_valid;
-  assign store_write = in_valid && !bypass;
+  // ring head, an empty ring passes the incoming beat
+  logic         stored;
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic [9:0]   head_side;
+
+  assign stored = count != '0;
+  assign head_valid = stored || in_valid;
+  assign head_data = stored ? store_data[read_index] : in_data;
+  assign head_side = stored ? store_side[read_index] : {in_keep, in_last, in_user};
+
+  logic advance;
+  logic from_store;
+  logic store_write;
+  logic port_free;
+
+  assign advance = head_valid && !skid_valid;
+  assign from_store = advance && stored;
+  assign store_write = in_valid && !(advance && !stored);
+  assign port_free = !out_valid || out_ready;
+  assign room_freed = advance;
 
   // pointers
   always_ff @(posedge core_clk) begin
@@ -70,6 +90,24 @@ module dde_out_fifo #(
     end
   end
 
+  // skid register
+  // Load the data on every advance, even when the beat goes straight to the
+  // port register, so that out_ready stays off these 522 enables.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || advance) && !port_free;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance) begin
+      skid_data <= head_data;
+      skid_side <= head_side;
+    end
+  end
+
   // port registers
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -77,27 +115,27 @@ module dde_out_fifo #(
       out_keep <= '0;
       out_last <= 1'b0;
       out_user <= 1'b0;
-    end else begin
-      if (load_port) begin
-        out_valid <= from_store || bypass;
-      end
-      if (from_store) begin
-        {out_keep, out_last, out_user} <= store_side[read_index];
-      end else if (bypass) begin
-        {out_keep, out_last, out_user} <= {in_keep, in_last, in_user};
+    end else if (port_free) begin
+      out_valid <= skid_valid || advance;
+      if (skid_valid) begin
+        {out_keep, out_last, out_user} <= skid_side;
+      end else if (advance) begin
+        {out_keep, out_last, out_user} <= head_side;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (from_store) begin
-      out_data <= store_data[read_index];
-    end else if (bypass) begin
-      out_data <= in_data;
+    if (port_free) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (advance) begin
+        out_data <= head_data;
+      end
     end
   end
 
-  assign holds_beat = out_valid || count != '0;
+  assign holds_beat = out_valid || skid_valid || stored;
 
   no_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(store_write && !from_store && count == COUNT_BITS'(ENTRIES)));
 

@@ -47,9 +47,12 @@ module scheat_dde
 
   // resets
   // The reset_sync outputs assert asynchronously and gate the port
-  // handshakes at once. Everything else takes the core reset from one
-  // more register, which the partitions register again at their inputs.
+  // handshakes at once. The page input and the result output are on opposite
+  // edges, and each gets its own core reset synchronizer to stand by its
+  // ports. Everything else takes the core reset from one more register, which
+  // the partitions register again at their inputs.
   logic core_rst_async_n;
+  logic output_rst_async_n;
   logic apb_rst_async_n;
   logic core_rst_n_q;
 
@@ -58,6 +61,13 @@ module scheat_dde
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_async_n)
+  );
+
+  reset_sync u_output_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (output_rst_async_n)
   );
 
   reset_sync u_apb_reset (
@@ -317,7 +327,7 @@ module scheat_dde
     .out_keep     (out_keep),
     .out_last     (m_axis_tlast),
     .out_user     (m_axis_tuser),
-    .out_ready    (m_axis_tready && core_rst_async_n),
+    .out_ready    (m_axis_tready && output_rst_async_n),
     .count_page   (count_page),
     .count_error  (count_error),
     .count_values (count_values),
@@ -326,7 +336,7 @@ module scheat_dde
     .holds_beat   (holds_beat)
   );
 
-  assign m_axis_tvalid = out_valid && core_rst_async_n;
+  assign m_axis_tvalid = out_valid && output_rst_async_n;
 
   for (genvar slot = 0; slot < 8; slot++) begin : gen_tkeep
     assign m_axis_tkeep[8 * slot +: 8] = {8{out_keep[slot]}};
@@ -363,6 +373,25 @@ module scheat_dde
 
   assign apb_pready = bus_ready && apb_rst_async_n;
 
+  // Register the counter events once more on their way to the register file.
+  // They cross the die from the output FIFO, and the counter adds need the
+  // whole next cycle.
+  logic       count_page_q;
+  logic       count_error_q;
+  logic [3:0] count_values_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_q) begin
+      count_page_q <= 1'b0;
+      count_error_q <= 1'b0;
+      count_values_q <= 4'd0;
+    end else begin
+      count_page_q <= count_page;
+      count_error_q <= count_error;
+      count_values_q <= count_values;
+    end
+  end
+
   dde_regs u_regs (
     .core_clk     (core_clk),
     .rst_n        (core_rst_n_q),
@@ -374,9 +403,9 @@ module scheat_dde
     .enable       (enable),
     .page_open    (page_open),
     .holds_beat   (holds_beat),
-    .count_page   (count_page),
-    .count_error  (count_error),
-    .count_values (count_values),
+    .count_page   (count_page_q),
+    .count_error  (count_error_q),
+    .count_values (count_values_q),
     .error_seen   (error_seen)
   );
 

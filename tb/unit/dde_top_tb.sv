@@ -44,6 +44,11 @@ module dde_top_tb;
 
   scheat_dde dut (.*);
 
+  // Stand-in lanes pace a full miniblock at the real lane's rate. A stand-in
+  // takes one cycle more than its unpack_cycles to start the next miniblock.
+  localparam int FULL_CYCLES = 32 / LANE_RATE;
+  localparam int LANE_PACE = FULL_CYCLES - 1;
+
   // register addresses
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -398,7 +403,7 @@ module dde_top_tb;
     unpack_cycles = 6;
     foreach (counts[i]) queue_page(counts[i], i[0]);
     drain_all(40000);
-    unpack_cycles = 16;
+    unpack_cycles = LANE_PACE;
   endtask
 
   task automatic test_special_pages();
@@ -453,7 +458,8 @@ module dde_top_tb;
     front_gap = 0;
   endtask
 
-  // long pages with fast lanes: one beat a cycle inside a page
+  // long pages with fast lanes: the merge keeps up with 4 x LANE_RATE values a
+  // cycle, one beat a cycle at a rate of 2
   task automatic test_rate();
     longint start;
     int beats;
@@ -468,9 +474,9 @@ module dde_top_tb;
     wait (beats_seen == beats + 385);
     rate = 384.0 * CORE_PERIOD / real'($time - start);
     $display("FIGURE merge_beats_per_cycle %0.3f", rate);
-    if (rate < 0.99) fail($sformatf("merge rate %0.3f beats a cycle", rate));
+    if (rate < 0.99 * LANE_RATE / 2.0) fail($sformatf("merge rate %0.3f beats a cycle", rate));
     drain_all();
-    unpack_cycles = 16;
+    unpack_cycles = LANE_PACE;
   endtask
 
   // driven and checked on the falling edge, clear of the register updates
@@ -574,6 +580,7 @@ module dde_top_tb;
     if (!$value$plusargs("seed=%d", page_serial)) page_serial = 0;
     void'($urandom(page_serial + 1));
     page_serial = 0;
+    unpack_cycles = LANE_PACE;
     if ($value$plusargs("ready_delay=%d", ready_delay)) $display("lane stand-ins send drain_ready %0d cycles late", ready_delay);
 
     #20000;
