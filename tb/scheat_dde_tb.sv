@@ -423,6 +423,18 @@ module scheat_dde_tb;
       core_live <= core_live + 1;
   end
 
+  // an offered result beat holds until it is taken
+  logic         offer_held = 1'b0;
+  logic [577:0] offer_beat;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && offer_held
+        && (m_axis_tvalid !== 1'b1 || {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== offer_beat))
+      fail("m_axis beat changed or withdrawn before it was taken");
+    offer_held <= core_rst_n && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    offer_beat <= {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+  end
+
   // ---------------------------------------------------------------------------
   // pass-through: nbr_out must be nbr_in of exactly two core_clk cycles before
 
