@@ -3,8 +3,11 @@ Design review
 
 Each row is a fault found in the design by working a concrete case through it,
 with the fix now in the specification and the test or run that must show it.
-Rows R1 to R12 come from the first reading and S1 to S4 from a second reading. Testbench runs are named by their ``+test`` argument, and the
-result column holds the outcome of that run.
+Rows R1 to R12 come from the first reading and S1 to S4 from a second reading.
+Testbench runs are named by their ``+test`` argument. The results are from the
+runs at commit 34e7fce, where all ten testbench runs pass in Verilator and in
+the simulator and the sign-off command's bench check passes. Layout results
+name their run record.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,7 @@ result column holds the outcome of that run.
      - Two base slots in each lane with a base credit to the scan, and
        four-entry total FIFOs with a total credit to each lane.
      - ``+test=stalls``
-     - not run yet
+     - pass
    * - R2
      - At INT32 width 1 headers are 21 bytes apart, and a header at byte 31 of
        a beat held the input while it waited for its own width bytes, so the
@@ -36,16 +39,19 @@ result column holds the outcome of that run.
        only for beats that the parser still needs.
      - ``+test=headers`` (widths 0 to 8 with 1-byte and 10-byte minimum deltas,
        and the rate at widths 28 to 32)
-     - not run yet
+     - pass, widths 28 to 32 at 4.0020
    * - R3
      - At INT64 width 33, miniblocks padded to whole lane-bus words take 20
        words a block against 16.7 input beats, 6.4 values a cycle where the
        input bus allows 7.7.
      - high
-     - The mover packs miniblocks back to back, writes a shared word to both
-       lanes and gives each descriptor its start byte.
+     - The mover packs a block's miniblocks back to back, starts each block
+       at byte 0 of a new word, writes a word shared by two miniblocks to both
+       lanes in one cycle and gives each descriptor its start byte. The half
+       word this leaves per block at odd widths above 32 costs about 2% at
+       width 33, which the lanes hide at a rate of 1.
      - ``+test=wide``
-     - not run yet
+     - pass, 4.0285 (limit 4)
    * - R4
      - A page that ends inside a block never releases that block, so the merge
        waits for its values forever and every later page queues behind it.
@@ -55,27 +61,30 @@ result column holds the outcome of that run.
        ``s_axis_tlast``, and a page-end event with the error code and the
        number of good blocks closes the page.
      - ``+test=errors``
-     - not run yet
+     - pass
    * - R5
      - About 1,000 east-west top wires must cross the die's centre line inside
        the spine, because the top has only vertical M7 over the lanes. A 22 um
        spine has about 925 tracks.
      - high
      - The spine is sized from this cut, about 34 um, and the die is refitted
-       to about 344 x 210 um.
+       to about 344 x 210 um (estimate, 387.1 x 229.5 um once placed).
      - global route of the top with no overflow, congestion map in the run
        record
-     - not run yet
+     - open: the top's global route overflows (*Top-level global
+       route*), and the floorplan is being reworked
    * - R6
      - Full rate through the grant loop needs about ten 512-bit output FIFO
        entries, over 5,000 flops. With the pass-through and the total FIFOs the
        top holds over 7,000 flops, far beyond its 12,000-cell estimate.
      - high
-     - The merge's input and shift stages share a register (about nine
-       entries), the top is sized from its flops (about 17,000 cells,
-       4,200 um2), and the output FIFO gets its own strip on the east edge.
+     - The merge's input and shift stages share a register, the top is sized
+       from its flops (about 17,000 cells, 4,200 um2), and the output FIFO is
+       sized from the lane rate, a ring of ``DRAIN_LATENCY`` + 10 -
+       8 / ``LANE_RATE`` places and a skid register.
      - first synthesis, cell counts per level
-     - not run yet
+     - counts recorded (*Floorplan sizes from the first synthesis*), top
+       35,712 cells against 17,000. Output FIFO then cut to 5 ring places
    * - R7
      - A page of 8,193 values gives 1,024 lane beats but 1,025 output beats.
        With the lanes running ahead, the next page's first lane beat meets the
@@ -84,7 +93,7 @@ result column holds the outcome of that run.
      - The merge reserves a FIFO entry for the extra beat and delays the next
        grant by a cycle.
      - ``+test=counts`` (back-to-back pages of 129 and 8,193 values)
-     - not run yet
+     - pass
    * - R8
      - If the first synthesis selects a lane rate of 1, a fixed goal of 7.9
        values a cycle cannot be met.
@@ -92,7 +101,7 @@ result column holds the outcome of that run.
      - The goals are shares of 4 x ``LANE_RATE``, and the testbench prints the
        rate.
      - ``+test=workload``
-     - not run yet
+     - pass, 4.0000 against 3.95
    * - R9
      - A width-32 block needs 16.2 to 16.4 input beats for 16 output cycles, so
        at most 7.8 to 7.9 values a cycle, and an average over all widths hides
@@ -101,7 +110,7 @@ result column holds the outcome of that run.
      - The specification states the input bus's ceiling at width 32, and
        width-32 pages have their own figure and goal (0.96).
      - ``+test=workload`` (``values_per_cycle_w32``)
-     - not run yet
+     - pass, 4.0015 against 3.84
    * - R10
      - With ``core_rst_n`` falling just after an edge, a synchronously reset
        ``s_axis_tready`` is still high at the next edge, so the source counts a
@@ -110,16 +119,16 @@ result column holds the outcome of that run.
      - Both are ANDed at the ports with the asynchronously asserted reset.
      - ``+test=resets`` (no handshake while a reset pin is low, resets at random
        offsets in mid-traffic)
-     - not run yet
+     - pass
    * - R11
      - The core reads a counter (0x1234), raises its acknowledge and resets
        5 ns later. The APB side returns the cleared read register, 0, with no
        error.
      - medium
      - The read-return register has no reset and loads only on a read.
-     - ``+test=resets`` (reads with a core reset at every core-cycle offset of
-       the handshake)
-     - not run yet
+     - ``+test=apb_reset`` (reads with a core reset at every core-cycle offset
+       of the handshake)
+     - pass
    * - R12
      - The pass-through's 1,026 flops (about 300 to 370 um2) were placed where
        the APB channel met the spine, on the spot that carries the centre cut.
@@ -127,7 +136,8 @@ result column holds the outcome of that run.
      - The pass-through runs on M7 over the west lane column, with its first
        stage in a north edge strip and its second in a south edge strip.
      - placement of the top, flat timing of the pass-through at both corners
-     - not run yet
+     - open: stage to stage missed by 33 ps at placement
+       (*Top-level placement*). Flat timing not run yet
    * - S1
      - Page events had no flow control. A stream of one-value pages with
        ``m_axis_tready`` low overflows the top's page queue.
@@ -135,14 +145,17 @@ result column holds the outcome of that run.
      - Credits for the page queue and the first-value queue, and the front end
        stops taking input when it lacks one.
      - ``+test=tiny``
-     - not run yet
+     - pass
    * - S2
      - The lane's two-word result write buffer overflows when the lane drains
        two miniblocks back to back, as it does with pages of 32 values.
      - high
-     - The unpacker stalls before the write buffer fills.
+     - The write buffer has six entries, the unpacker holds a credit for
+       each and stalls when it has none.
      - ``+test=tiny`` (``short32``) and the lane's unit bench
-     - not run yet
+     - pass, the lane unit bench's short-pages case and ``+test=tiny``. No run
+       drove the credits below 2 of 6, so the stall path is not exercised
+       and a mutant in it survives
    * - S3
      - An APB reset at the edge that raises the request can, through skew in
        the reset tree, let the core take a half-cleared address or data and
@@ -152,7 +165,8 @@ result column holds the outcome of that run.
        load a cycle before the request and hold until the handshake ends.
      - ``+test=apb_reset``. RTL simulation has no reset skew, so the structure
        is checked by reading the RTL.
-     - not run yet
+     - ``+test=apb_reset`` pass. The held address, data and direction
+       were read in the RTL and have no reset
    * - S4
      - Nothing frees the staging-window words of a page without blocks, so a
        run of 600 one-value pages fills the 512-word window and the input
@@ -161,4 +175,4 @@ result column holds the outcome of that run.
      - The page-end event also goes to the mover, which frees the window up to
        the page's last word.
      - ``+test=tiny``
-     - not run yet
+     - pass

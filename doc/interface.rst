@@ -358,8 +358,9 @@ address name          access reset      meaning
 ======= ============= ====== ========== ==============================================
 
 The counters are 32 bits and wrap. PAGE_COUNT and ERROR_COUNT count a page's
-last beat in the cycle it leaves, and VALUE_COUNT adds the kept values of each
-beat (0 to 8) in the cycle it leaves. An ERR_STATUS bit is set when the merge
+last beat, and VALUE_COUNT adds the kept values of each beat (0 to 8). A
+counter includes a beat from the second ``core_clk`` edge after the one at
+which the beat left ``m_axis``. An ERR_STATUS bit is set when the merge
 takes the page's end event, which is before the page's error beat leaves, so for
 a while a read can find the bit set and ERROR_COUNT not yet incremented.
 

@@ -8,6 +8,9 @@ protocol on each. Sizes come from ``dde_pkg`` (``rtl/dde_pkg.sv``).
 
 Every partition output is driven by a register, and every partition input is
 registered before it is used, so a top-level wire gets almost a whole cycle.
+One exception is taken at the top: each lane's ``drain_ready`` goes straight
+into the merge's grant decision, which saves a cycle of the latency from a
+block's last total to its first output value.
 Pulses are one cycle wide. All partition ports are on ``core_clk``.
 
 Page format as the block reads it
@@ -97,8 +100,9 @@ padding, and each block starts at byte 0 of a new word. Each miniblock with
 width w > 0 occupies exactly
 ``words = (start + 4 w + 31) / 32`` consecutive entries of its lane's buffer. A
 word that holds the end of one miniblock and the start of another is written
-once for each of them: once to each lane in the same cycle when the two
-miniblocks go to different lanes, and in two cycles when both go to one lane.
+once for each of them, to both lanes in the same cycle. Two miniblocks of one
+lane never share a word, because a block's four miniblocks go to four lanes
+and the next block starts on a new word.
 A miniblock of width 0 uses no entry. Descriptors and words are two independent
 queues in each lane. The lane takes descriptors in order and, for each, the
 next ``words`` entries of its buffer. A descriptor may arrive before, with or

@@ -2,7 +2,7 @@ Scheat-DDE specification
 ========================
 
 Scheat-DDE decodes Parquet DELTA_BINARY_PACKED pages of INT32 and INT64 values
-and sends the values out eight a cycle. A page holds its values in blocks of
+and sends the values out eight to a 512-bit beat. A page holds its values in blocks of
 128, each split into four miniblocks of 32. The front end stages the page, parses
 every header and sends miniblock m of each block to lane m. Each lane unpacks its
 miniblock and sums it before it knows the value the block starts from. The top
@@ -15,14 +15,19 @@ The ports and registers seen from outside are specified in *Interface*. The
 ports between the partitions, the page format in full and the register map are
 fixed in *Partition interfaces*, and this document does not repeat them.
 
-======================== ========== =================== ==============================
-level                    placed     cells (estimate)    macros
-======================== ========== =================== ==============================
-top ``scheat_dde``       once       12,000 to 17,000    none
-front end ``dde_front``  once       19,000              4 x ``fakeram_256x128``
-lane ``dde_lane``        four times 20,000 each         4 x ``fakeregfile_64x64``,
-                                                        2 x ``fakeram7_64x256``
-======================== ========== =================== ==============================
+======================== ========== ================ ============ ==============================
+level                    placed     cells, estimate  synthesized  macros
+======================== ========== ================ ============ ==============================
+top ``scheat_dde``       once       12,000, then     35,712       none
+                                    17,000
+front end ``dde_front``  once       19,000           24,479       4 x ``fakeram_256x128``
+lane ``dde_lane``        four times 20,000 each      19,697 each  4 x ``fakeregfile_64x64``,
+                                                                  2 x ``fakeram7_64x256``
+======================== ========== ================ ============ ==============================
+
+The synthesized counts are from the first synthesis of each level, which keeps
+every register by name (run record *Floorplan sizes from the first synthesis*).
+The top's count predates the smaller output FIFO described under "Sizes".
 
 The lanes are instances ``u_lane0`` to ``u_lane3`` of one module with no
 parameter override, so all four share one netlist and one layout. The front end
@@ -30,10 +35,14 @@ is ``u_front``. Every macro is used through a wrapper (``sram_256x128``,
 ``rf_64x64``, ``sram_64x256``), and so are clock gates (``clock_gate``) and
 synchronizers (``sync_2ff``, ``reset_sync``).
 
-``LANE_RATE`` in ``dde_pkg`` is the number of values a lane unpacks a cycle. We
-plan on 2 and allow 1. It is set once, after the first synthesis, to the value
-whose cell count lies nearer the estimates above. Every throughput figure below
-is stated for a rate of 2, and every goal as a share of 4 x ``LANE_RATE``.
+``LANE_RATE`` in ``dde_pkg`` is the number of values a lane unpacks a cycle.
+The plan allowed 1 or 2 and left the choice to the first synthesis, taking the
+rate whose lane lies nearer the 20,000 cells estimated. With every register
+kept, the lane gave 19,811 cells at a rate of 1 and 22,095 at a rate of 2 (run
+record *Floorplan sizes from the first synthesis*, section "Lane rate"), so
+``LANE_RATE`` is 1. The block decodes 4 x ``LANE_RATE`` = 4 values a cycle, and
+every goal below is a share of that figure. Where a statement holds only for a
+rate of 2, it is given as what a rate of 2 would do.
 
 Pages and blocks
 ----------------
@@ -108,12 +117,12 @@ still reach, because a header (at most 14 bytes) may straddle two beats. It
 takes a new beat only when no held beat that it still needs would leave the
 store. Short blocks can therefore hold the input back. INT32 blocks of width 0
 are 5 bytes long, so a beat can hold six headers and takes about 12 cycles to
-parse. Those six blocks still take 96 output cycles, so the input never sets the
-pace. A block of more than four beats is parsed long before the next header
+parse. Those six blocks still take 192 cycles in the lanes at a rate of 1, so
+the input never sets the pace. A block of more than four beats is parsed long before the next header
 arrives, so at the widths that fill the input bus the prescan never stalls it.
 
 Every header is range-checked as it is parsed (block size, miniblock count,
-widths, varint lengths), and at ``s_axis_tlast`` the bytes received are compared
+a value count of at most 2^31 - 1, widths, varint lengths), and at ``s_axis_tlast`` the bytes received are compared
 with what the value count implies. Bytes after the last block are dropped
 without an error. On the first fault the prescan releases no further block,
 sends a page-end event that carries the error code and the number of good
@@ -131,26 +140,32 @@ Mover
 
 ``front_mover`` takes the block descriptors in order, reads the miniblocks'
 words from the window and realigns them with a 32-byte rotator over two
-consecutive words. The rotator closes the gap that each block header leaves, so
-the miniblocks go out back to back on the shared lane bus with no padding. A word
-that ends one miniblock and starts the next is written to both lanes, in one
-cycle when the two miniblocks go to different lanes. Each descriptor carries the
-byte at which its miniblock starts in its first word (``lane_dstart``). For
-example, INT64 miniblocks of width 33 are 132 bytes long. If miniblock 0 starts
-at byte 0 of bus word k, it fills words k to k + 3 and the first 4 bytes of word
-k + 4, and miniblock 1 starts at byte 4 of word k + 4, which lanes 0 and 1 take
-in the same cycle. The block uses 16.5 bus words. Padded to whole words it would
-use 20, and the lane bus would then limit widths above 32 before the input bus
-does.
+consecutive words. Within a block the four miniblocks go out back to back on
+the shared lane bus with no padding, and each block starts at byte 0 of a new
+bus word. A word that ends one miniblock and starts the next is written to both
+lanes in one cycle. Two miniblocks of one lane lie in different blocks, so they
+never share a word. Each descriptor carries the byte at which its miniblock
+starts in its first word (``lane_dstart``).
+
+For example, INT64 miniblocks of width 33 are 132 bytes long. Miniblock 0
+starts at byte 0 of bus word k, fills words k to k + 3 and the first 4 bytes of
+word k + 4, and miniblock 1 starts at byte 4 of word k + 4, which lanes 0 and 1
+take in the same cycle. The block's 528 bytes take 17 bus words, where
+miniblocks padded to whole words would take 20. Starting every block on a new
+word costs up to half a word per block at odd widths above 32. At width 33 that
+is about 2% against the input bus, which carries the block in 16.7 to 16.9
+beats, and at a rate of 1 the lanes hide it.
 
 Every lane gets a descriptor for every block, a count of zero included, so all
 four lanes see the same sequence of blocks. The mover writes a word to lane L
 only while it holds a word credit of L, and pushes a descriptor only with a
 descriptor credit of L. It forwards the page events to the top after the page's
-last descriptor, and sends a page's first value to the scan no later than the
-page's first descriptors. It also acts on each page-end event itself and frees
-the window up to the page's last word. Without this, the words of a page with no
-blocks, and the dropped bytes at the end of any page, would never be freed.
+last descriptor. It pushes a page's first value into the scan's first-value
+queue together with lane 0's descriptor of the page's first block, so a page
+whose first block fails pushes none. It also acts on each page-end event itself
+and frees the window up to the page's last word. Without this, the words of a
+page with no blocks, and the dropped bytes at the end of any page, would never
+be freed.
 
 Lane
 ----
@@ -166,23 +181,24 @@ two-word bit window, starts at the descriptor's start byte and extracts
 last bits are read. Width 0 uses no entry, and every delta is then the minimum
 delta.
 
-``lane_accum`` adds the minimum delta to each value and keeps the running local
-prefix sum. For a pair of values d0 and d1 the recurrence is sum + d0 + d1, a
-64-bit three-input add. We form d0 + d1 in the stage before, so the loop itself
-is a two-input 64-bit add, which closes at the B0 period. The two outputs are
-sum + d0 and sum + (d0 + d1). Values past the miniblock's count are dropped,
-and the total is the sum of the counted values modulo 2^64. INT32 pages use the
-same 64-bit arithmetic, because only the low 32 bits are kept at the output.
+``lane_accum`` adds the minimum delta to each value one stage ahead of the
+running local prefix sum, so at a rate of 1 the loop is a two-input 64-bit add.
+A rate of 2 would need sum + d0 + d1 for each pair, and the RTL then forms
+d0 + d1 a stage ahead to keep the loop a two-input add. Values past the
+miniblock's count are dropped, and the total is the sum of the counted values
+modulo 2^64. INT32 pages use the same 64-bit arithmetic, because only the low
+32 bits are kept at the output.
 
 ``lane_result`` packs four sums into a 256-bit word and writes the result
 buffer, two ``sram_64x256`` that hold 16 miniblocks of sums. Macro A holds values
 0 to 3 and macro B values 4 to 7 of each group of eight, so one read of both
-gives a whole output beat. Reads win, and a write waits in a small write buffer
-for a cycle without one. When the lane drains two miniblocks back to back, the
-reads take both macros for up to eight cycles while the unpacker makes a word
-every two cycles, so the unpacker holds a credit for each buffer entry and
-stalls when it has none. A miniblock must never be drained while one of its
-words still waits in the buffer, to avoid draining a stale sum. The miniblock's total goes to the top as
+gives a whole output beat. Reads win, and a finished word waits in a write
+buffer of six entries for a cycle without a read. The unpacker holds a credit
+for each entry and stalls when it has none. At a rate of 1 a word takes four
+cycles to fill, so two miniblocks drained back to back, which take both macros
+for up to eight cycles, leave about two words waiting. A miniblock must never
+be drained while one of its words still waits in the buffer, to avoid draining
+a stale sum. The miniblock's total goes to the top as
 soon as it is known. A lane starts a miniblock only while it holds a total
 credit, so at most four totals of each lane wait in the top.
 
@@ -238,7 +254,7 @@ output beat. Only a page's last miniblock can be partial, so the shift is the
 same for every beat of a page and no variable rotator is needed. A page of N
 values has ceil((N - 1) / 8) lane beats and ceil(N / 8) output beats. When N is
 1 modulo 8, the last output beat holds only the carried value and has no lane
-beat of its own. For that beat the merge reserves a FIFO entry and delays the
+beat of its own. For that beat the merge reserves a FIFO place and delays the
 next grant by a cycle. A page of 129 values, for example, gets 16 lane beats and
 leaves in 17 beats.
 
@@ -246,8 +262,17 @@ A page with an error ends after the values of its good blocks with one beat that
 carries ``m_axis_tlast``, ``m_axis_tuser`` and no kept bytes. Every good block
 of such a page comes before the faulty one and is therefore full, so the page
 sends 1 + 128 x (good blocks) values before that beat, and the carried value
-makes a beat of its own. A page of zero values, or one whose
-page header failed, is that one beat alone (without ``m_axis_tuser`` for N = 0).
+makes a beat of its own. A page of zero values, or one whose page header
+failed, is that one beat alone (without ``m_axis_tuser`` for N = 0).
+
+The output FIFO is a ring of ``DRAIN_LATENCY`` + 10 - 8 / ``LANE_RATE`` places
+(5 at a rate of 1, 9 at a rate of 2), then a skid register and the port
+register. A beat leaves the ring whenever the skid register is free, into the
+port register if that is free and into the skid register if not, and its place
+counts as free for the grant decision from then on. ``m_axis_tready`` therefore
+decides only whether the port register keeps its beat, and it loads about 530
+flops rather than the ring's read mux, pointers and free-space count. An empty
+FIFO passes a beat from the merge register to the port register in one cycle.
 
 Registers
 ~~~~~~~~~
@@ -273,6 +298,12 @@ read whose acknowledge is already on its way when the core resets still returns
 the value read. While the bridge sees the core in reset, it ends every access
 with ``apb_pslverr`` and no effect.
 
+The merge's counter events (a page's last beat, an error page and the kept
+values of a beat) take two registers across the die before ``dde_regs`` adds
+them, because the counters sit far from the output FIFO. A counter therefore
+includes a beat from the second ``core_clk`` edge after the one at which the
+beat left.
+
 Pass-through
 ~~~~~~~~~~~~
 
@@ -287,11 +318,15 @@ Both resets are asserted asynchronously and released through a ``reset_sync``
 in their own domain, and every other register uses a synchronous reset from that
 output, because ASAP7 has no scan flop with an asynchronous clear. A synchronous
 reset alone would leave a ready or valid high until the next edge and complete
-one more transfer after the pin falls. So at the top ports ``s_axis_tready`` and
-``m_axis_tvalid`` are ANDed with the core ``reset_sync`` output, and
-``apb_pready`` with the APB one, and each drops as the pin falls. The top also
-gates ``s_axis_tvalid`` into the front end, and ``s_axis_tready`` at the port,
-with ``CTRL.enable``.
+one more transfer after the pin falls. So each port handshake is ANDed with a
+``reset_sync`` output and drops as the pin falls. The page input and the result
+output lie on opposite edges, and each has its own core synchronizer next to
+its pins. ``s_axis_tready`` and ``s_axis_tvalid`` into the front end are gated
+by the core ``reset_sync`` (``u_core_reset``) in the west strip, which also
+feeds the rest of the core through one more register. ``m_axis_tvalid`` and the
+ready into the merge are gated by ``u_output_reset`` by the east edge, and
+``apb_pready`` by the APB ``reset_sync``. The top also gates ``s_axis_tvalid``
+into the front end, and ``s_axis_tready`` at the port, with ``CTRL.enable``.
 
 Flow control
 ------------
@@ -336,74 +371,104 @@ through the top.
 cycle unit           register holding the block
 ===== ============== ======================================================
 0     lane           total register (lane output)
-1     top            total FIFO (top input)
-2     scan           first adder stage
-3     scan           base register (top output)
+1     scan           head of the total queue (top input)
+2     scan           stage A adders
+3     scan           base registers (top output)
 4     lane           base register (lane input)
-5     lane           ``drain_ready`` register (lane output)
-6     merge          ``drain_ready`` input register
-7     merge          grant register, ``drain_grant`` = g (top output)
-8     lane           grant register (lane input)
-9     lane           base added to the prefetched first eight sums
-10    lane           drain register, g + ``DRAIN_LATENCY`` (lane output)
-11    merge          merge register (input, shift and pack)
-12    output FIFO    port registers at the FIFO head, ``m_axis_tvalid`` (an
-                     empty FIFO passes a beat straight through)
+5     lane           ``drain_ready`` register, which feeds the merge's grant
+                     decision directly
+6     merge          grant register, ``drain_grant`` = g (top output)
+7     lane           grant register (lane input)
+8     lane           prefetched first eight sums, base added
+9     lane           drain register, g + ``DRAIN_LATENCY`` (lane output)
+10    merge          merge register (select, shift and pack)
+11    output FIFO    port register and ``m_axis_tvalid``, because an empty
+                     FIFO passes the beat straight to it
 ===== ============== ======================================================
 
-The first value is at the port 12 cycles after the total, which meets the limit
-with no cycle to spare. No register may be added on this path, so the top's
-long wires here (totals, bases, ``drain_ready``, grants and the drain buses) must
-each close in one cycle.
+The top-level unit bench, which uses stand-ins with the partitions' port timing,
+asserts the limit and measured 11 cycles at commit 34e7fce
+(``block_latency_cycles``). That leaves one cycle, so the top's long wires on
+this path (totals, bases, ``drain_ready`` into the grant decision, grants and
+the drain buses) must each close in one cycle.
 
 In steady state a lane unpacks a full miniblock in 32 / ``LANE_RATE`` cycles,
-so the block gives 4 x ``LANE_RATE`` values a cycle, 8 at a rate of 2, up to
-width 31. The output matches it at one 8-value beat a cycle. From width 32 up
-the input bus sets the limit. A block of width w with a header of h bytes (5 to
-14) is 16 w + h bytes, so the input bus allows 4096 / (16 w + h) values a
-cycle:
+so a block gives 4 x ``LANE_RATE`` values a cycle, 4 at a rate of 1. The output
+carries up to eight a cycle and the lane bus one word a cycle. A block of width
+w with a header of h bytes (5 to 14) is 16 w + h bytes, so the input bus allows
+4096 / (16 w + h) values a cycle:
 
-========== ============================ ===================================
-width      limit                        values a cycle (rate 2)
-========== ============================ ===================================
-0 to 31    lanes                        8
-32         input bus, 16.2 to 16.4      7.8 to 7.9
-           beats per 16 output cycles
-33         input bus                    7.6 to 7.7
-64         input bus                    about 4.0
-========== ============================ ===================================
+========== ===================== ====================== ======================
+width      input bus allows      rate 1, as built       rate 2 would give
+========== ===================== ====================== ======================
+0 to 31    8.1 and more          4, lanes               8, lanes
+32         7.8 to 7.9            4, lanes               7.8 to 7.9, input bus
+33         7.6 to 7.7            4, lanes               7.5, lane bus
+63         4.0                   4, lanes               4.0, input bus
+64         3.95 to 3.98          3.95 to 3.98, input    3.95 to 3.98, input
+                                 bus                    bus
+========== ===================== ====================== ======================
 
-The lane bus carries no padding and one word a cycle, so it never limits before
-the input bus. The goals are shares of 4 x ``LANE_RATE``. The sustained workload
-(at least four pages of 64 blocks, INT32 and INT64, widths drawn from 0 to 32,
-output always ready) must reach 0.9875 of it (7.9 values a cycle at rate 2), and
-two pages of width-32 blocks must reach 0.96 (7.68), below the input bus's
-ceiling at that width. A run at widths 33 to 64 must come within 2% of the
-input bus's rate for its pages.
+At a rate of 1 the lanes set the pace up to width 63, and the input bus only
+at width 64, by 0.5 to 1.4%. The goals are shares of 4 x ``LANE_RATE``. The
+sustained workload (at least four pages of 64 blocks, INT32 and INT64, widths
+drawn from 0 to 32, output always ready) must reach 0.9875 of it (3.95 values a
+cycle), and two pages of width-32 blocks must reach 0.96 (3.84). A run at
+widths 33 to 64 must come within 2% of the lower of 4 x ``LANE_RATE`` and the
+input bus's rate for its pages, and so must the runs of width-28 to width-32
+pages in the header test.
+
+A rate is the values of the measured pages over the longer of two spans, the
+input span (first input beat to last input beat) and the output span (first
+output beat to last output beat), so the pipeline's fill latency is not counted
+as throughput. The header test's pages stream behind others, so each width is
+measured from the last output beat of the page before to its own last output
+beat. The testbench runs at commit 34e7fce gave:
+
+=================== ============================ ========== =================
+run                 figure                       measured   goal
+=================== ============================ ========== =================
+``+test=workload``  ``values_per_cycle``         4.0000     3.95
+``+test=workload``  ``values_per_cycle_w32``     4.0015     3.84
+``+test=wide``      ``values_per_cycle_wide``    4.0285     3.92 (limit 4,
+                                                            input bus 5.2967)
+``+test=headers``   widths 28 to 32              4.0020     3.92
+=================== ============================ ========== =================
 
 Sizes
 -----
 
-The sizes below are derived for a rate of 2 and are estimates until the first
-synthesis and the workload run confirm them.
+The output FIFO is sized for the built rate. The other sizes were derived for
+a rate of 2 and are estimates. A rate of 1 doubles the time a miniblock spends
+in its lane, which leaves them more room.
 
 Output FIFO
-    A grant decided in cycle d is in the grant register at d + 1, drains from
-    the lane at d + 4, sits in the merge register at d + 5 and in the port
-    register at d + 6. Taken by the sink there, its room is free for a decision
-    at d + 7. With a grant every four cycles at full rate, a new grant finds the
-    four beats of the grant before it and the last two of the one before that
-    still reserved, so with its own four it needs ten places, the port
-    registers and nine 512-bit entries behind them. The N = 1 mod 8 beat and
-    the error beat take the place of a delayed grant and need no more.
+    A beat's place is reserved when its grant is decided (cycle d). The grant
+    register holds the grant at d + 1, the lane drains the beat at
+    d + 1 + ``DRAIN_LATENCY`` and the merge register holds it at
+    d + 2 + ``DRAIN_LATENCY``, the cycle in which it leaves the ring. Its place
+    is free for a decision at d + 6, and beat k of a miniblock frees its place
+    at d + 6 + k. The lanes want a grant every 8 / ``LANE_RATE`` cycles. At a
+    rate of 1 a grant at d finds only beat 3 of the grant at d - 8 still
+    reserved, so with its own four beats it needs 5 places. At a rate of 2 it
+    would also find the four beats of the grant at d - 4, and need 9. Both are
+    ``DRAIN_LATENCY`` + 10 - 8 / ``LANE_RATE``. The skid and port registers
+    take only beats whose place is already free, so they add nothing to this
+    loop. With 4 places the workload drops to 3.55 values a cycle in both the
+    top-level unit bench and the top testbench. The N = 1 mod 8 beat and the
+    error beat take the place of a delayed grant and need no more.
+
+    The ring, skid and port registers hold 7 x 522 flops, about 3,650. The
+    first synthesis had ten places (nine entries and the port register), so
+    the change saves about 1,560 flops (estimate, not yet synthesized).
 
 Total FIFOs
     Four entries a lane, one for each total credit. Totals wait there while the
     scan lacks a base credit, and four let a lane unpack ahead of the drain by
     enough to absorb the lanes' offset (lane 3 gets its words up to three
     quarters of a block after lane 0) and short output stalls. The credit round
-    trip (about four cycles) is far shorter than the 16 cycles a lane spends on
-    a miniblock, so the credits never slow a lane in steady state.
+    trip (about four cycles) is far shorter than the 32 cycles a lane spends on
+    a miniblock at a rate of 1, so the credits never slow a lane in steady state.
 
 Base slots
     Two a lane, for the miniblock being drained and the next. The second slot
@@ -413,10 +478,11 @@ Base slots
 Page and first-value queues
     Four entries each. A page has two events, so the page queue holds about two
     pages. From the mover's page-end event to the page's last beat takes about
-    50 cycles, so pages of about three blocks or more run at full rate, and
-    shorter pages slow down, which no goal covers. The first-value queue is
-    used at the page's first block, about 20 cycles after the mover sends it,
-    and four entries cover that even for pages of one block.
+    50 cycles, so pages of a few blocks or more run at full rate, and shorter
+    pages can slow down, which no goal covers. The first-value queue is read
+    when the scan takes the page's first block, at least one miniblock's
+    unpacking (32 cycles at a rate of 1) after the mover pushes the value, and
+    four entries cover that even for pages of one block.
 
 Lane buffer
     64 entries, the depth of one ``rf_64x64``. A miniblock of width 64 takes up
@@ -427,7 +493,7 @@ Lane buffer
 Descriptors
     Four a lane. The credit round trip is about five cycles (lane credit
     register, front-end input register, mover, descriptor register, lane input
-    register), against 16 cycles per full miniblock. The rest lets the mover
+    register), against 32 cycles per full miniblock at a rate of 1. The rest lets the mover
     run a few blocks ahead of a lane while it serves the other three.
 
 Result buffer
@@ -437,10 +503,11 @@ Result buffer
     more than seven slots are ever in use and the buffer cannot overflow.
 
 Write buffer
-    At least two words, enough for a single drain of four beats while the
-    unpacker writes a word every two cycles. Longer runs of drain reads stall
-    the unpacker through its credits, so a deeper buffer only saves stall
-    cycles and is never needed for correctness.
+    Six credited entries. At a rate of 1 a word takes four cycles, so even two
+    drains back to back leave about two words waiting, and a longer run of
+    drain reads stalls the unpacker through its credits. No bench run has
+    driven the credits below 2 of 6, so the stall path is not exercised, and
+    a mutant in it survives. This is a known limit of the verification.
 
 Clocks, resets and modes
 ------------------------
@@ -538,7 +605,7 @@ lanes 0 and 2 in the north row and lanes 1 and 3 in the south row. Each lane has
 its macros in a row along the edge away from the spine and its pins on the two
 edges toward the die's centre, where the lane bus, the totals and bases and the
 four drain buses meet the scan and the merge. The merged beats run east to the
-output FIFO in a strip along the east edge.
+output FIFO by the east edge.
 
 ======= ======== =============== ============================================
 lane    row      orientation     pins face
@@ -551,20 +618,27 @@ lane    row      orientation     pins face
 
 Utilization is the standard-cell area (taps and buffers in, fill and decap out)
 over the core less the macros, so a region's area is its macros plus its cells
-at the required utilization. The figures are estimates before synthesis.
+at the required utilization. The plan's sizes were estimates. The first
+synthesis and placement replaced them (run record *Floorplan sizes from the
+first synthesis*):
 
-============= ============ ============ =========== ============ ==========
-region        cells (um2)  macros (um2) utilization area (um2)   size (um)
-============= ============ ============ =========== ============ ==========
-lane          3,000        4,048        47%         10,400       128 x 82
-front end     2,800        5,617        50%         11,200       54 x 208
-top           4,200        none                     19,000
-die                                                 72,000       344 x 210
-============= ============ ============ =========== ============ ==========
+============= ============== ============== ============== =================== ===========
+region        cells, plan    size, plan     cells,         size, placed        utilization
+              (estimate)     (estimate)     synthesized                        placed
+============= ============== ============== ============== =================== ===========
+lane          3,000 um2      128 x 82 um    3,126 um2      138.24 x 91.26 um   47.0%
+front end     2,800 um2      54 x 208 um    3,912 um2      70.632 x 227.34 um  48.6%
+top           4,200 um2                     5,226 um2
+die                          344 x 210 um                  387.1 x 229.5 um
+============= ============== ============== ============== =================== ===========
 
-The top's cells come from its flops, about 5,200 in the output FIFO, 1,026 in
-the pass-through, 1,000 in the total FIFOs and about 2,000 more, which puts it
-near 17,000 cells. The first synthesis corrects these sizes.
+Every level's cells need about 40% more area than estimated, once scan flops,
+taps and repair buffers are placed, so the plan's 344 x 210 um die grows to
+387.1 x 229.5 um. The top's cell count is also twice its estimate. The plan put
+it near 17,000 cells from its flops (about 5,200 in the output FIFO, 1,026 in
+the pass-through, 1,000 in the total FIFOs and about 2,000 more). The first
+synthesis gave 35,712 cells and 9,940 registers, close to that flop budget,
+and the output FIFO's muxes and the scan adders make up the rest.
 
 The spine is sized from the cut through the die's centre. Over the lanes the top
 has only M7, which runs north-south, so every east-west top wire must cross the
@@ -581,15 +655,19 @@ grants and credits, about 1,000 in all. The horizontal layers give:
 That is 39 tracks per um, and 29 after the global router's layer adjustment of
 0.25, so the 1,000 wires need 34 um of spine.
 
-Across the die, 82 + 34 + 82 um of lanes and spine and a strip of about 5 um on
-each of the north and south edges give 208 um, the front end's height, inside a
-die about 210 um tall. Along it, 54 um of front end and 2 x 128 um of lanes leave
-34 um for the west strip (page input buffers), the channel between the front end
-and the west lanes (APB request and acknowledge to the registers at the spine's
-west end), the plain channel between the lane columns, and the east strip, which
-takes the largest share because it holds the output FIFO. Plain channels are at
-most 12 um wide. The die of about 344 x 210 um has a ratio of 1.64, and the
-outline is fixed at RTL freeze from the first placed sizes.
+From south to north, a 1.08 um margin, a 5.4 um south strip, a lane row of
+91.26 um, the spine of 34.02 um, the north lane row, the 5.4 um north strip and
+the margin give 229.5 um, and the front end spans the core's height inside it.
+From west to east, the margin, the west strip for the page input (16.2 um),
+the front end (70.632 um), a 4.32 um channel to the lanes (APB request and
+acknowledge), two lane columns of 138.24 um, the east output strip (17.28 um)
+and the margin give 387.1 um. Plain channels are at most 12 um wide. The lanes'
+width is set by their macro row, so the ratio is 1.69 rather than 1.6.
+
+This outline is the present one and is not frozen. The global route of the top
+still overflows where the spine meets the east output strip (run record
+*Top-level global route*), and the top's floorplan is being reworked for it.
+The outline is fixed at RTL freeze.
 
 The pass-through runs on M7 over the west lane column, away from the centre. Its
 first stage is in the north strip and its second in the south strip, so the 513
@@ -638,17 +716,21 @@ Timing
 ------
 
 Every partition port is registered on both sides, with only buffers between a
-port register and its pin, so each top-level wire gets most of a cycle. The long paths we expect are the lane's funnel into the
-accumulator, the prescan's varint search, the mover's rotator, the fixup adders
-behind the result SRAM, the scan adders and the merge's wires. The macros have
+port register and its pin, so each top-level wire gets most of a cycle. The
+exception is ``drain_ready``, which the merge's grant decision takes straight
+from the wire, so that wire and the decision share one cycle. The long paths
+we expect are the lane's funnel into the accumulator, the prescan's varint
+search, the mover's rotator, the fixup adders behind the result SRAM, the scan
+adders and the merge's wires. The macros have
 only a typical view, so their timing takes a 10% derate. They give data 240 ps
 after the clock with the derate, and need about 50 ps of hold at every pin, so
 their outputs are registered before any logic and their inputs get hold buffers.
 
 A0 is built for B0. The flow repairs setup with a 30 ps margin and keeps SLVT
 under 10% of the cells at each level, so the B0 ECO starts about 10 ps from
-closure at most (the period shrinks by 39.5 ps). The limit of 25% SLVT at every level holds in both revisions, and the port budgets
-are fixed in nanoseconds, so they still hold at 0.8696 ns.
+closure at most (the period shrinks by 39.5 ps). The limit of 25% SLVT at
+every level holds in both revisions, and the port budgets are fixed in
+nanoseconds, so they still hold at 0.8696 ns.
 
 After netlist freeze the RTL, the floorplan, the pins, the macros, the partition
 budgets and the clock tree stay as they are. The B0 ECO may resize cells, swap

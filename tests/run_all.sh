@@ -34,7 +34,7 @@ verdict() {
 
 step model python3 -m pytest -q tests/test_model.py
 step cases python3 -m model.check_cases
-step unit_lane bash tests/unit/run_lane.sh
+step unit_lane bash tests/unit/run_lane.sh --variants
 step unit_front sh tests/unit/run_front.sh
 step unit_top bash tests/unit/run_top.sh
 step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \

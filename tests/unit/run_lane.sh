@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lint, build and run the lane unit testbench. With --variants it also runs the
-# lane at LANE_RATE 1 and with a two-entry result write buffer.
+# lane at the other LANE_RATE and with a two-entry result write buffer.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -88,14 +88,19 @@ else
 fi
 
 if [ "${1:-}" = "--variants" ]; then
-  # one value a cycle
-  if variant "$root/rtl/dde_pkg.sv" rate1 's/LANE_RATE = 2;/LANE_RATE = 1;/' \
-     && build rate1 "$build/rate1/src/dde_pkg.sv" "${rtl[@]}"; then
-    run rate1 random 5 600
-    run rate1 short 1 200
-    run rate1 rate 1 200
+  # the other lane rate
+  if [ "$(grep -c 'LANE_RATE = 1;' "$root/rtl/dde_pkg.sv")" = 1 ]; then
+    other='s/LANE_RATE = 1;/LANE_RATE = 2;/'
   else
-    result 1 "build rate1"
+    other='s/LANE_RATE = 2;/LANE_RATE = 1;/'
+  fi
+  if variant "$root/rtl/dde_pkg.sv" rate_other "$other" \
+     && build rate_other "$build/rate_other/src/dde_pkg.sv" "${rtl[@]}"; then
+    run rate_other random 5 600
+    run rate_other short 1 200
+    run rate_other rate 1 200
+  else
+    result 1 "build rate_other"
   fi
 
   # A two-entry write buffer must make the unpacker wait, and lose nothing.
