@@ -53,7 +53,16 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wide",
+      "+test=headers",
+      "+test=counts",
+      "+test=errors",
+      "+test=stalls +seed=1",
+      "+test=resets +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=regs",
+      "+test=tiny"
     ],
     "timescale": "1ns/1ps"
   },

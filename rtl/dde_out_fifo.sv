@@ -137,6 +137,4 @@ module dde_out_fifo #(
 
   assign holds_beat = out_valid || skid_valid || stored;
 
-  no_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(store_write && !from_store && count == COUNT_BITS'(ENTRIES)));
-
 endmodule

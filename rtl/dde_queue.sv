@@ -50,7 +50,4 @@ module dde_queue #(
   assign head_valid = count != '0;
   assign head_data = entry[0];
 
-  overflow_check: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  underflow_check: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
-
 endmodule

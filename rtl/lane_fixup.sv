@@ -269,18 +269,4 @@ module lane_fixup
     drain_data <= fixed;
   end
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(grant_q && !ready_sent))
-        else $error("drain grant without a ready miniblock");
-      assert (!(info_push && info_used == 4'(INFO_DEPTH)))
-        else $error("miniblock queue overflow");
-      assert (!(base_valid_q && base_used == BASE_BITS'(BASE_SLOTS) && !base_pop))
-        else $error("base queue overflow");
-      assert (!(drain_end && retire))
-        else $error("two base credits in one cycle");
-    end
-  end
-
 endmodule

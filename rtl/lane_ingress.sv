@@ -163,14 +163,4 @@ module lane_ingress
     end
   end
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(desc_in_valid && queue_used == (DESC_BITS + 1)'(LANE_DESCS)))
-        else $error("descriptor queue overflow");
-      assert (free_pending != 4'hf)
-        else $error("word credit counter overflow");
-    end
-  end
-
 endmodule

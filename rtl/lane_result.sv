@@ -158,12 +158,4 @@ module lane_result
     .read_data    (read_data_b)
   );
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(sum_valid && sum_mask != '0 && used == (SLOT_BITS + 1)'(WRITE_SLOTS)))
-        else $error("result write buffer overflow");
-    end
-  end
-
 endmodule

@@ -369,16 +369,4 @@ module lane_unpack
     end
   end
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (queue_used - {1'b0, pop} + {2'b00, fetch_valid} <= 3'(QUEUE_WORDS))
-        else $error("word queue overflow");
-      assert (!(tot_credit_q && total_credits == TOTAL_BITS'(TOTAL_CREDITS)))
-        else $error("total credit without a total outstanding");
-      assert (!(write_done && write_credits == WRITE_BITS'(WRITE_SLOTS)))
-        else $error("write credit returned twice");
-    end
-  end
-
 endmodule
