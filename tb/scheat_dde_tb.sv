@@ -40,8 +40,16 @@ module scheat_dde_tb;
 
   logic         core_clk = 1'b0;
   logic         apb_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
-  logic         apb_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         apb_rst_n = 1'b1;
+
+  // Both resets fall just after power-up, so the synchronizers' asynchronous
+  // clears see an edge, as they would on silicon from any start state.
+  initial begin
+    #0.01;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+  end
 
   logic [255:0] s_axis_tdata = '0;
   logic [31:0]  s_axis_tkeep = '0;
