@@ -3,13 +3,25 @@
 .DEFAULT_GOAL := all
 LEVELS := dde_lane dde_front scheat_dde
 PARTITIONS := dde_lane dde_front
+# levels taken to GDS by the generic stages; the top joins once its global
+# route is clean
+BACKEND_LEVELS := $(PARTITIONS)
 BUILD := build
 PYTHON ?= python3
 
 include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Flow scripts that each layout step reads
+STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+FLOORPLAN_LIB := $(STEP_LIB) flow/lib/run_floorplan.tcl flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl
+GLOBAL_PLACE_LIB := $(STEP_LIB) flow/lib/run_global_place.tcl flow/lib/scan.tcl flow/lib/dont_use.tcl
+PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl
+CLOCK_LIB := $(STEP_LIB) flow/lib/run_clock.tcl flow/lib/clock.tcl flow/lib/dont_use.tcl
+ROUTE_LIB := $(STEP_LIB) flow/lib/run_route.tcl flow/lib/dont_use.tcl
+FINAL_LIB := $(STEP_LIB) flow/lib/run_final.tcl flow/lib/clock.tcl scripts/stream_gds.py
+VIEWS_LIB := $(STEP_LIB) flow/lib/run_views.tcl
 
 SDC_dde_lane := constraints/dde_lane_func.sdc constraints/dde_lane_shift.sdc constraints/partition.sdc
 SDC_dde_front := constraints/dde_front_func.sdc constraints/dde_front_shift.sdc constraints/partition.sdc
@@ -20,7 +32,7 @@ SDC_scheat_dde := constraints/scheat_dde_func.sdc constraints/scheat_dde_shift.s
 BLACKBOXES_scheat_dde := $(PARTITIONS)
 VIEWS_scheat_dde := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_slow.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
 
-.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) route-scheat_dde
+.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) $(foreach l,$(BACKEND_LEVELS),route-$(l) final-$(l)) route-scheat_dde
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -45,28 +57,28 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 	sha256sum $(BUILD)/$(1)/synth/netlist.v > $$@
 
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done $$(VIEWS_$(1)) FORCE
-	$$(call checksum,$(BUILD)/$(1)/synth/netlist.v $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(VIEWS_$(1)))
+	$$(call checksum,$(BUILD)/$(1)/synth/netlist.v $$(SDC_$(1)) $$(FLOORPLAN_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(VIEWS_$(1)))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sum
 	$$(call layout,$(1),flow/lib/run_floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
 	sha256sum $(BUILD)/$(1)/floorplan.odb > $$@
 
 $(BUILD)/$(1)/global_place.sum: $(BUILD)/$(1)/floorplan.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/floorplan.odb $$(FLOW_LIB) flow/$(1)/setup.tcl)
+	$$(call checksum,$(BUILD)/$(1)/floorplan.odb $$(GLOBAL_PLACE_LIB) flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/global_place.done: $(BUILD)/$(1)/global_place.sum
 	$$(call layout,$(1),flow/lib/run_global_place.tcl,$(BUILD)/$(1)/global_place.log)
 	sha256sum $(BUILD)/$(1)/global_place.odb > $$@
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/global_place.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/global_place.odb $$(FLOW_LIB) flow/$(1)/setup.tcl)
+	$$(call checksum,$(BUILD)/$(1)/global_place.odb $$(PLACE_LIB) flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sum
 	$$(call layout,$(1),flow/lib/run_place.tcl,$(BUILD)/$(1)/place.log)
 	sha256sum $(BUILD)/$(1)/place.odb > $$@
 
 $(BUILD)/$(1)/clock.sum: $(BUILD)/$(1)/place.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/place.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+	$$(call checksum,$(BUILD)/$(1)/place.odb $$(SDC_$(1)) $$(CLOCK_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
 
 $(BUILD)/$(1)/clock.done: $(BUILD)/$(1)/clock.sum
 	$$(call layout,$(1),flow/lib/run_clock.tcl,$(BUILD)/$(1)/clock.log)
@@ -84,12 +96,36 @@ early-$(1): $(BUILD)/$(1)/place.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Back end: route, then the final database, DEF, netlist and GDS
+define backend_rules
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/clock.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/clock.odb $$(SDC_$(1)) $$(ROUTE_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
+	$$(call layout,$(1),flow/lib/run_route.tcl,$(BUILD)/$(1)/route.log)
+	sha256sum $(BUILD)/$(1)/route.odb > $$@
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/route.odb $$(SDC_$(1)) $$(FINAL_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
+	$$(call layout,$(1),flow/lib/run_final.tcl,$(BUILD)/$(1)/final.log)
+	$$(PYTHON) scripts/stream_gds.py $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds --top $(1) \
+	  $$(foreach v,$$(filter %.lef,$$(VIEWS_$(1))),--lef $$(v)) $$(foreach p,$$(BLACKBOXES_$(1)),--layout $(BUILD)/$$(p)/final/$$(p).gds) \
+	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/stream.log; exit 1; }
+	sha256sum $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds > $$@
+
+route-$(1): $(BUILD)/$(1)/route.done
+final-$(1): $(BUILD)/$(1)/final.done
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
+
 # Partition views
-# LEF from the placed partition, and one Liberty model per corner, each
-# written in a session with only that corner loaded.
+# Abstract LEF from the routed partition, and one Liberty model per corner,
+# each written in a session with only that corner loaded.
 define view_rules
-$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/place.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl)
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/final/$(1).odb $$(SDC_$(1)) $$(VIEWS_LIB) flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib &: $(BUILD)/$(1)/views.sum
 	mkdir -p $(BUILD)/$(1)/views
@@ -103,7 +139,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # top-level global route for congestion
 $(BUILD)/scheat_dde/route.sum: $(BUILD)/scheat_dde/place.done FORCE
-	$(call checksum,$(BUILD)/scheat_dde/place.odb $(FLOW_LIB) flow/scheat_dde/setup.tcl)
+	$(call checksum,$(BUILD)/scheat_dde/place.odb $(STEP_LIB) flow/lib/run_global_route.tcl flow/scheat_dde/setup.tcl)
 
 $(BUILD)/scheat_dde/route.done: $(BUILD)/scheat_dde/route.sum
 	$(call layout,scheat_dde,flow/lib/run_global_route.tcl,$(BUILD)/scheat_dde/global_route.log)

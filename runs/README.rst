@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every figure is at SS (0.63 V, 100 C) with 5% OCV, placement parasitics
-(global-route ones for the last row) and ideal clocks, at 909.1 ps with
-25 ps of setup and 8 ps of hold uncertainty. Hold is read at SS alone. Area
-is the standard-cell area with taps and buffers, macros and blocks apart.
-No run has reached detailed routing, so there is no DRC count yet.
+Every figure is at SS (0.63 V, 100 C) with 5% OCV at 909.1 ps, with 25 ps
+of setup and 8 ps of hold uncertainty. Placement rows use placement
+parasitics and ideal clocks, and hold is read at SS alone there. Final rows
+use extracted wires and the built tree, and their hold is the worse of SS
+and FF. Area is the standard-cell area with taps and buffers, macros,
+blocks and fill apart. DRC is the router's violation count.
 
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 run                                            level        stage         WNS (ps)   TNS (ns)   hold    overflow   DRC      area (um2), die (um)
@@ -14,9 +15,11 @@ single macro row (``lane_floorplan.rst``)      dde_lane     placement     +58.2 
 two-high register files                        dde_lane     placement     +58.2      0          +18.8   not run    not run  4,029, 138.2 x 95.0
 grown RTL, no SLVT from layout                 dde_lane     placement     +69.9      0          +18.8   not run    not run  4,207, 138.2 x 95.0
 rate 1, resized core                           dde_lane     placement     +62.9      0          +18.8   not run    not run  3,797, 138.2 x 91.3
+to GDS (``dde_lane_signoff.rst``)              dde_lane     final         +57.3      0          +12.5   0          0        3,955, 138.2 x 91.3
 first placement (``front_floorplan.rst``)      dde_front    placement     +51.1      0          +18.6   not run    not run  4,735, 68.4 x 234.9
 no SLVT from layout                            dde_front    placement     +45.3      0          +18.9   not run    not run  4,773, 68.4 x 234.9
 top's new height                               dde_front    placement     +45.7      0          +18.9   not run    not run  4,765, 70.6 x 227.3
+to GDS (``dde_front_signoff.rst``)             dde_front    final         +52.4      0          +13.0   0          0        4,931, 70.6 x 227.3
 1, first global placement (``top_placement``)  scheat_dde   global place  -4,451     -1,305     \+26    not run    not run  7,474, 384.9 x 237.1
 2, regions kept through the scan swap          scheat_dde   placement     -1,073     -182.2     -4.0    not run    not run  8,448, 384.9 x 237.1
 3, crossing bounds split                       scheat_dde   placement     -1,184     -166.6     -4.5    not run    not run  8,539, 384.9 x 237.1
@@ -24,10 +27,19 @@ top's new height                               dde_front    placement     +45.7 
 5, pass-through flops fixed, no SLVT           scheat_dde   placement     -337.8     -140.6     \+19.3  not run    not run  8,414, 384.9 x 237.1
 6, chains out and back from the port edge      scheat_dde   global route  -322.5     -149.9     \+19.2  957,172    not run  8,469, 384.9 x 237.1
 7, rate-1 lanes (``top_global_route.rst``)     scheat_dde   global route  -396.1     -428.9     \+19.1  973,083    not run  8,592, 387.1 x 229.5
+8, output stage at the spine's east end        scheat_dde   global route  -170.5     -12.1      \+19.0  158,872    not run  not kept, 387.1 x 244.1
+9, FIFO logic grouped, rows taken out          scheat_dde   global route  -259.7     -6.1       \+19.6  70,011     not run  not kept, 387.1 x 244.6
+10, room beside the placement boxes            scheat_dde   global route  +20.2      0          \+18.7  670        not run  not kept, 387.1 x 244.6
+11, pass-through inverters in the keep-out     scheat_dde   global route  +13.2      0          \+19.0  5          not run  not kept, 387.1 x 244.6
+12, 51.3 um spine, reset register central      scheat_dde   global route  +36.2      0          \+18.7  613        not run  6,409, 387.1 x 246.8
+13, pass-through wires dont_touch              scheat_dde   global route  +39.1      0          \+18.9  776        not run  6,025, 387.1 x 246.8
+14, 57.78 um spine (``top_global_route``)      scheat_dde   global route  +11.4      0          \+18.8  80         not run  6,056, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
-Run 6's WNS and TNS are from placement, run 7's from the global routes
-(its placement read -270.5 ps and -162.1 ns). Runs 1 to 5 of the top used
+Run 6's WNS and TNS are from placement, those of runs 7 to 14 from the
+global routes (run 7's placement read -270.5 ps and -162.1 ns, run 14's
+-11.0 ps and -0.011 ns). Run 11 fails the floorplan check. Run 14 is the
+top's current layout. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
 
 Records
@@ -42,4 +54,6 @@ record                      decided
 ``top_placement.rst``       the top's regions, crossing bounds, pass-through and chains
 ``top_global_route.rst``    the spine and the output strip against the route
 ``ci_flow.rst``             the CI flow's checks, each seen to fail once
+``dde_lane_signoff.rst``    the lane's clock tree, route, IR drop and sign-off
+``dde_front_signoff.rst``   the front end's clock tree, route, IR drop and sign-off
 =========================== ==========================================================

@@ -24,6 +24,13 @@ run  change                                                   WNS (ps)   TNS (ns
 5    pass-through flops fixed under their pins, no SLVT       -337.8     -140.6      \+19.3  0.0%
 6    chains run out and back from the scan ports' edge        -322.5     -149.9      \+19.2  0.0%
 7    lanes at one value a cycle, die 387.1 x 229.5 um         -270.5     -162.1      \+19.1  0.0%
+8    registered output stage, at the spine's east end         -22.4      -0.027      \+19.0  0.1%
+9    FIFO logic grouped, register file at the spine's west    -7.8       -0.008      \+19.8  0.2%
+10   room for port buffers beside the boxes                   +56.8      0           \+18.8  0.2%
+11   density 0.45, pass-through inverters fixed               +53.0      0           \+19.0  0.1%
+12   51.3 um spine, reset register central, INVx6             +50.3      0           \+18.9  0.2%
+13   pass-through inverters and wires dont_touch              +49.0      0           \+19.0  0.2%
+14   57.78 um spine                                           -11.0      -0.011      \+18.9  0.2%
 ==== ======================================================== ========== =========== ======= ========
 
 Run 1 is global placement alone. Its worst paths ran through the scan's
@@ -65,32 +72,38 @@ Run 5 left ``scan_out[14]`` failing by 141 ps: chain 14 ended on
 its port on the south edge. Each chain now takes a slice of the flops across
 the scan ports' edge and runs out from that edge and back.
 
-Long paths left after run 7
----------------------------
+Runs 8 to 14 are recorded with their global routes in
+``top_global_route.rst``, which says what each changed and why.
 
-These need the RTL or the plan, not the flow:
+Paths after run 14
+------------------
+
+One endpoint misses setup at placement, ``scan_out[13]`` by 11 ps (the
+end of a scan chain, timed in func with 40% of the period), and every
+endpoint meets it on the global routes (worst +11.4 ps). The paths that
+run 7 left have gone as follows:
 
 =========================================== ========== ========== ===================================================
-start, end                                  endpoints  worst      between
+start, end                                  run 7      run 14     what changed
 =========================================== ========== ========== ===================================================
-``m_axis_tready`` to                        2,833      -270 ps    the pop decision (AO21, OR2) selects the 9:1 read
-``u_merge.u_fifo.out_data[*]``                                    mux of 512 bits (OA332, AND2, NAND2, AO21) after the
-                                                                  350 ps budget at the port
-``m_axis_tready`` to ``u_merge.count_*``    9          -124 ps    counter enables and the FIFO's free-space count
-and ``u_merge.space``                                             straight from the port
-``u_merge.count_values`` to                 5          -105 ps    the 32-bit add of the beat's value count, across
-``u_regs.value_count``                                            the die from the output FIFO (page and error
-                                                                  counts alike, -59 and -43 ps)
-``u_merge.u_fifo`` to ``m_axis_*`` ports    5          -88 ps     output register through the port gating to the
-                                                                  350 ps budget
-``u_passthru.stage_north`` to               2          -33 ps     220 um of wire, with the inverters that the
-``u_passthru.stage_south``                                        QN-only scan flops need
-``u_core_reset.stage_second`` to a port     1          -30 ps     the reset gating of ``s_axis_tready`` and
-                                                                  ``m_axis_tvalid`` on opposite edges of the die
+``m_axis_tready`` to                        -270 ps    +132 ps    the RTL's skid and port registers
+``u_merge.u_fifo.out_data[*]``
+``u_merge.count_*`` to ``u_regs.*_count``   -105 ps    +52 ps     the events' own register, and the register file
+                                                                  in a box at the spine's west end with its
+                                                                  increments
+``u_merge.u_fifo`` to ``m_axis_*`` ports    -88 ps     +233 ps    the FIFO at the spine's east end, the ports on
+                                                                  the east edge at the spine's height
+``u_passthru.stage_north`` to               -33 ps     +464 ps    an INVx6 under each first-stage flop drives the
+``u_passthru.stage_south``                                        whole M7 wire, without repair buffers
+reset gating to ``s_axis_tready`` and       -30 ps     +133 ps    the RTL's second reset_sync for the result port,
+``m_axis_tvalid``                                                 and the first one kept by the page ports
 =========================================== ========== ========== ===================================================
 
-The first row is most of the TNS. A skid register behind the FIFO, so that
-``m_axis_tready`` loads only a few flops, would remove it.
+Past the scan chain's end, the worst paths are the register file's 32-bit
+increments (``u_regs.error_count[31]``, +52.2 ps), which synthesis maps as
+a chain of about 25 OR gates, and the scan's 64-bit adders. Both are logic
+depth, not wire. TNS in the table above is in ns.
 
-Not checked yet: clock tree and hold at FF. The partitions' views are
-placement views with ideal clocks.
+Not checked yet: clock tree and hold at FF. Runs 10 to 14 use the
+partitions' views from their routed databases, the earlier runs their
+placed views, both with ideal clocks.

@@ -45,7 +45,7 @@ def main():
         share = int(usage) / max(int(capacity), 1)
         worst[key] = max(worst.get(key, 0.0), share)
     for (x1, y1, x2, y2), share in worst.items():
-        level = min((share - 1.0) / 3.0, 1.0)
+        level = min(max((share - 1.0) / 3.0, 0.0), 1.0)
         paint(x1, y1, x2, y2, (255, int(220 * (1 - level)), 0))
     write_png(arguments.png, width, height, pixels)
     print(f"{len(worst)} gcells over capacity in the report, worst usage {max(worst.values(), default=0):.1f} times capacity")

@@ -21,10 +21,14 @@ if {[llength $rams] != 4} { error "front end: [llength $rams] staging RAMs" }
 set channel 17.0
 set ram_width [width_of [lindex $rams 0]]
 set ram_height [height_of [lindex $rams 0]]
+# The lower RAM of a column stands 0.096 um clear of the upper one. Abutted,
+# the wire into the upper RAM's lowest pin ran 0.048 um from the lower
+# RAM's edge metal, under M4's 0.072 um wide-metal spacing.
+set stack_gap 0.072
 foreach {upper lower} $rams column {0 1} {
   set x [expr {$core_left + $column * ($ram_width + $channel)}]
   lassign [place_fixed $upper $x [expr {$core_top - $ram_height}] MY] x y
-  place_fixed $lower $x [expr {$y - $ram_height}] MY
+  place_fixed $lower $x [expr {$y - $ram_height - $stack_gap}] MY
 }
 
 # Pins, placed once the grid is in

@@ -28,11 +28,15 @@ if {[llength $register_files] != 4 || [llength $result_rams] != 2} {
 set file_channel 20.0
 set ram_channel 30.0
 set file_height [height_of [lindex $register_files 0]]
+# The files are 28 um tall, off the 0.048 um track grid that their pins
+# need, so a stacked pair can't abut. The lower one stands clear of the
+# upper one by M4's wide-metal spacing, since both carry M4 bars at that edge.
+set stack_gap 0.072
 set file_width [width_of [lindex $register_files 0]]
 set x $core_left
 foreach {upper lower orient} [list {*}[lrange $register_files 0 1] MY {*}[lrange $register_files 2 3] R0] {
   lassign [place_fixed $upper $x [expr {$core_top - $file_height}] $orient] x y
-  place_fixed $lower $x [expr {$y - $file_height}] $orient
+  place_fixed $lower $x [expr {$y - $file_height - $stack_gap}] $orient
   set x [expr {$x + $file_width + ($orient eq "MY" ? $file_channel : 2 * $macro_halo)}]
 }
 lassign $result_rams ram_a ram_b

@@ -77,3 +77,19 @@ proc check_supplies {} {
   if {$open} { error "$open supply pins are not connected" }
   puts "supply pins connected"
 }
+
+# Markers in the router's violation report
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Overflow from the global router's final congestion table
+proc route_overflow {text} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+    error "no congestion table in the global route's report"
+  }
+  return $overflow
+}

@@ -26,13 +26,16 @@ proc instance {name} {
   return $inst
 }
 
-# Puts a macro's lower-left corner at x y (um), snapped down to the row
-# grid, and fixes it.
+# Puts a macro's lower-left corner at x y (um), snapped down to the site
+# grid across and to the M4 track pitch upward, and fixes it. Every
+# fakeram and fakeregfile pin is an M4 bar centred 0.012 um above a
+# multiple of 0.048 um from the macro's origin, so on the row grid they fall
+# between tracks and the router finds no way in.
 proc place_fixed {inst x y orient} {
   set site_width 0.054
-  set row_height 0.270
+  set track_pitch 0.048
   set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
-  set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+  set y [expr {floor($y / $track_pitch + 1e-6) * $track_pitch}]
   $inst setOrient $orient
   $inst setLocation [microns $x] [microns $y]
   $inst setPlacementStatus FIRM

@@ -22,18 +22,38 @@ proc supply_connections {} {
 # M6 straps as the block's supply pins for the top. The macros' M4 supply
 # bars are joined by the M5 straps that pass over them.
 proc partition_grid {} {
+  global dense_strap_macros dense_strap_width core_strap_offset
   supply_connections
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $core_strap_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
-  add_pdn_connect -grid macros -layers {M4 M5}
+  # A macro draws its current through the M5 straps that cross its M4 bars
+  # up to the nearest M6 strap. At the core's 5.4 um pitch a register file
+  # (7.5 mW by sign-off's count) got one or two of them and dropped 1.35%.
+  # The masters in dense_strap_macros get straps of dense_strap_width at
+  # 1.08 um. Over every macro they took M5 from the result RAMs' pin
+  # channel, whose mouth then overflowed.
+  if {[llength $dense_strap_macros]} {
+    define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense_strap_macros -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid dense_macros -layer M5 -width $dense_strap_width -spacing 0.072 -pitch 1.08 -offset 0.3
+    add_pdn_connect -grid dense_macros -layers {M4 M5}
+    add_pdn_connect -grid dense_macros -layers {M5 M6}
+  }
+  set others 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $dense_strap_macros} { incr others }
+  }
+  if {$others} {
+    define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+    add_pdn_connect -grid macros -layers {M4 M5}
+  }
   pdngen
 }
 

@@ -23,11 +23,12 @@ proc utilization {} {
 
 proc report_stage {stage} {
   global build
-  set counts [dict create cells 0 registers 0 scan 0 LVT 0 RVT 0 SLVT 0 taps 0]
+  set counts [dict create cells 0 registers 0 scan 0 LVT 0 RVT 0 SLVT 0 taps 0 fillers 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
     if {[string match TAPCELL* $name]} { dict incr counts taps; continue }
+    if {[string match FILLER* $name]} { dict incr counts fillers; continue }
     dict incr counts cells
     if {[string match DFF* $name] || [string match SDF* $name]} { dict incr counts registers }
     if {[string match SDF* $name]} { dict incr counts scan }
@@ -43,6 +44,15 @@ proc report_stage {stage} {
   lappend lines [format "setup_wns_ps %.1f" [worst_slack -max]]
   lappend lines [format "setup_tns_ps %.1f" [total_negative_slack -max]]
   lappend lines [format "hold_wns_ps %.1f" [worst_slack -min]]
+  global corners
+  if {[llength $corners] > 1} {
+    foreach view $corners {
+      lappend lines [format "setup_wns_ps_%s %.1f" $view [worst_slack -max -corner $view]]
+      lappend lines [format "setup_tns_ps_%s %.1f" $view [total_negative_slack -max -corner $view]]
+      lappend lines [format "hold_wns_ps_%s %.1f" $view [worst_slack -min -corner $view]]
+      lappend lines [format "hold_tns_ps_%s %.1f" $view [total_negative_slack -min -corner $view]]
+    }
+  }
   dict for {key value} $counts { lappend lines "$key $value" }
   lappend lines [format "slvt_share %.3f" [expr {[dict get $counts SLVT] / double(max(1, [dict get $counts cells]))}]]
   lappend lines [format "cell_area_um2 %.1f" $cell_area]

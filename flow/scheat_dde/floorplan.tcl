@@ -4,65 +4,183 @@
 
 # Outline
 # From south to north: 1.08 um margin, the south strip (5.4 um), the south
-# lane row (91.26), the spine (34.02), the north lane row (91.26), the north
-# strip (5.4) and 1.08 again, 229.5 um in all. The front end (227.34 um)
-# spans the core's height.
+# lane row (91.26), the spine (57.78), the north lane row (91.26), the north
+# strip (5.4) and 1.08 again, 253.26 um in all.
 #
 # The spine is sized from the cut through the die's centre. Over the lanes
 # the top has only M7, which runs north and south, so every east-west top
 # wire crosses that line inside the spine: the lane bus to lanes 2 and 3
-# (about 340 wires), one 512-bit drain bus, the scan's totals and carry
-# (about 130) and the grants and credits, about 1,000 wires. M4 gives 20.8
-# tracks a micron, M6 15.6 and a third of M2 8.6; at the stock global-route
-# adjustment of 0.25 and less the M6 straps that is about 30 tracks a
-# micron, so the cut needs 33 um, and the spine is 34.02 um (126 rows).
+# (348 wires), the drains of lanes 0 and 1 on their way to the merge (512
+# to 1,024, as the mux is split), the totals and bases of one lane column
+# (260), the page events (126), and the scan's and the merge's own wiring,
+# which placement spreads across the centre. The router gives 21 to 24
+# horizontal tracks a 0.57 um gcell on M2, M4 and M6 at the stock
+# adjustment, about 40 a micron. Its guides of the 51.3 um spine counted
+# about 1,860 nets across the centre. At 80% of capacity that needs 58 um,
+# so the spine is 57.78 um (214 rows), and both lane rows start on a
+# multiple of 2.16 um, where the row grid and the M4 track grid that the
+# partitions snap to meet.
 #
 # From west to east: 1.08 um margin, the west input strip (16.2 um, so its
 # rows stay over 14 um after the halo), the front end (70.632), a routing
-# channel without rows (4.32), two lane columns (2 x 138.24), the east
-# output strip (17.28) and 1.08: 387.072 um, 1.69 times the height.
+# channel without rows (4.32), two lane columns (2 x 138.24), the east strip
+# (17.28) and 1.08: 387.072 um, 1.53 times the height.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 387.072 229.5} \
-  -core_area {1.08 1.08 385.992 228.42}
+  -die_area {0 0 387.072 253.26} \
+  -core_area {1.08 1.08 385.992 252.18}
 source $platform/openRoad/make_tracks.tcl
 
 # Partitions
 # The south row is mirrored about x and the east column about y, so that
-# every lane's pins face the spine and gather at the die's centre.
+# every lane's pins face the spine and gather at the die's centre. The front
+# end is 23.76 um shorter than the core and stands near its middle, on the
+# 2.16 um grid, which puts its lane-bus pins (97 to 130 um up its east
+# edge) inside the spine.
 set west_column 92.232
 set east_column 230.472
 set south_row 6.48
-set north_row 131.76
 set lane_height 91.26
-place_fixed [instance u_front] 17.28 1.08 R0
+set spine_bottom [expr {$south_row + $lane_height}]
+set spine_top [expr {$spine_bottom + 57.78}]
+set north_row $spine_top
+lassign [core_edges] core_left core_bottom core_right core_top
+set front_bottom [expr {floor(($core_bottom + ($core_top - $core_bottom - [height_of [instance u_front]]) / 2) / 2.16) * 2.16}]
+place_fixed [instance u_front] 17.28 $front_bottom R0
 place_fixed [instance u_lane0] $west_column $north_row R0
 place_fixed [instance u_lane1] $west_column $south_row MX
 place_fixed [instance u_lane2] $east_column $north_row MY
 place_fixed [instance u_lane3] $east_column $south_row R180
 
-# Top logic regions
-# The output FIFO fills the east strip next to the result pins. The bridge's
-# APB-domain registers sit at the west end of the north strip by their pins,
-# and its core-domain registers with the register file at the spine's west
-# end, so only the handshake and the held words cross between the two.
-set strip_top [expr {$north_row + $lane_height}]
-set east_strip [expr {$east_column + 138.24}]
-keep_in_box output_strip [instances_matching u_merge.u_fifo.*] $east_strip 1.08 385.992 228.42
-
-set apb_side {}
-foreach inst [instances_matching u_apb.*] {
-  if {[$inst findITerm CLK] ne "NULL" && [clock_source $inst] eq "apb_clk"} { lappend apb_side $inst }
+# Flops with the logic in front of them, back to the previous flops.
+proc with_fanin {flops} {
+  set cells $flops
+  set seen [dict create]
+  foreach inst $flops { dict set seen [$inst getName] 1 }
+  set pending [lmap inst $flops { $inst findITerm D }]
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} continue
+      if {[$cell getGroup] ne "NULL"} continue
+      dict set seen [$cell getName] 1
+      lappend cells $cell
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} { lappend pending $input }
+      }
+    }
+  }
+  return $cells
 }
-keep_in_box apb_corner $apb_side $west_column $strip_top [expr {$west_column + 40}] [expr {$strip_top + 5.4}]
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts { set area [expr {$area + [width_of $inst] * [height_of $inst]}] }
+  return $area
+}
+
+# Output stage
+# The result FIFO, its skid and port registers, and the reset_sync that
+# gates m_axis_tvalid sit at the spine's east end, as wide as the spine is
+# tall, so that the 512 data bits run straight east to their pins. The
+# group also takes the logic in front of these flops (enable and read
+# muxes, back to the previous flop), which otherwise spread into the east
+# strip and ran every bit north and south along it. The box is sized for
+# that area at the placement density, so that repair's buffers still
+# fit. It stops 4 um short of the core's edge, because detailed
+# placement keeps every other cell out of a region, and the 580 port
+# buffers belong by their pins.
+set output_stage [with_fanin [concat [instances_matching u_merge.u_fifo.*] [instances_matching u_output_reset.*]]]
+set output_area [area_of $output_stage]
+set output_right [expr {$core_right - 4}]
+set output_left [expr {$output_right - $output_area / $placement_density / ($spine_top - $spine_bottom)}]
+keep_in_box output_stage $output_stage $output_left $spine_bottom $output_right $spine_top
+puts [format "output stage: %.0f um2, box from %.1f to %.1f um" $output_area $output_left $output_right]
+
+# Rows are taken out of a box by splitting every row that crosses it.
+proc remove_rows {x1 y1 x2 y2} {
+  set left [microns $x1]
+  set right [microns $x2]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    if {[$box yMax] <= [microns $y1] || [$box yMin] >= [microns $y2]} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    if {$left > $x} {
+      odb::dbRow_create [block] ${name}_a $site $x $y $orient HORIZONTAL [expr {($left - $x) / $step}] $step
+    }
+    set start [expr {$x + int(ceil(($right - $x) / double($step))) * $step}]
+    if {$start < $end} {
+      odb::dbRow_create [block] ${name}_b $site $start $y $orient HORIZONTAL [expr {($end - $start) / $step}] $step
+    }
+  }
+}
+
+# The east strip above and below the spine has no rows. It is there to
+# keep the outline nearer 1.6, and cells in it would pull the result bits
+# along the strip again. Nor has the gap under the front end, which only
+# the channel reaches, since the front end is closed to every horizontal
+# layer. The gap over it holds the APB side, under the APB pins.
+set strip_left [expr {$east_column + 138.24}]
+remove_rows $strip_left $core_bottom $core_right $spine_bottom
+remove_rows $strip_left $spine_top $core_right $core_top
+set front_right [expr {17.28 + [width_of [instance u_front]]}]
+set front_top [expr {$front_bottom + [height_of [instance u_front]]}]
+remove_rows 17.28 $core_bottom $front_right $front_bottom
+
+# The page input's reset_sync gates s_axis_tready, so it stays in the west
+# strip just above the page ports. It keeps out of their rows, because
+# detailed placement keeps the port buffers out of a region.
+keep_in_box input_reset [instances_matching u_core_reset.*] $core_left 59.4 17.28 62.1
+
+# The core reset register drives the synchronous reset of every top
+# register and both partitions' rst_n pins. It stands in a small box at the
+# spine's centre, so that its tree reaches both ends of the spine within
+# half a cycle. Placed by the front end's pin, it was 290 um from the
+# output stage.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+keep_in_box core_reset [instances_matching core_rst_n_q*] [expr {$east_column - 2}] [expr {$spine_middle - 2}] \
+  [expr {$east_column + 2}] [expr {$spine_middle + 2}]
+
+# APB corner and register file
+# The bridge's APB-domain registers sit in the west half of the gap over
+# the front end, under their pins and away from the pass-through in the
+# north strip. The east half stays free for the APB port buffers, since
+# detailed placement keeps other cells out of a region. Its core-domain
+# registers sit with the register file at the spine's west end, and the
+# channel beside the front end carries the handshake and the held words
+# between the two. The counter events come from the merge through a
+# register of their own, which placement puts halfway. Like the output
+# stage, the box takes the logic in front of its flops (the counters'
+# 32-bit increments), sized at the placement density.
+set apb_side {}
+set core_side [instances_matching u_regs.*]
+foreach inst [instances_matching u_apb.*] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  if {[clock_source $inst] eq "apb_clk"} { lappend apb_side $inst } else { lappend core_side $inst }
+}
+keep_in_box apb_corner $apb_side 17.28 $front_top [expr {(17.28 + $front_right) / 2}] $core_top
+set core_side [with_fanin $core_side]
+set register_width [expr {[area_of $core_side] / $placement_density / ($spine_top - $spine_bottom)}]
+keep_in_box register_file $core_side $west_column $spine_bottom [expr {$west_column + $register_width}] $spine_top
 
 # Pins, placed once the grid is in
 # The pass-through pins are placed first, bit k of nbr_in straight above
 # bit k of nbr_out on M7, so that each bit runs one straight wire through
-# both register stages.
+# both register stages. The result ports take the spine's height on the
+# east edge, on M4 and M6, since 580 pins at two tracks need both layers.
 proc place_level_pins {} {
-  set west_column 92.232
-  set east_column 230.472
-  set die_top 229.5
+  global west_column spine_bottom spine_top
+  set die [[block] getDieArea]
+  set die_top [expr {[$die yMax] / double([[block] getDbUnitsPerMicron])}]
   set pitch [expr {0.064 * 4}]
   for {set bit 0} {$bit <= 512} {incr bit} {
     set x [expr {$west_column + 2.0 + $bit * $pitch}]
@@ -70,7 +188,7 @@ proc place_level_pins {} {
     place_pin -pin_name "nbr_out\[$bit\]" -layer M7 -location [list $x 0] -force_to_die_boundary
   }
   set_io_pin_constraint -region left:3-58 -pin_names [ports_matching {s_axis_*}]
-  set_io_pin_constraint -region right:20-210 -pin_names [ports_matching {m_axis_*}]
+  set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names [ports_matching {m_axis_*}]
   set_io_pin_constraint -region top:18-88 -pin_names [ports_matching {apb_p*}]
   set_io_pin_constraint -region top:230-260 -pin_names [ports_matching {core_clk apb_clk core_rst_n apb_rst_n}]
   set_io_pin_constraint -region bottom:232-370 -pin_names [ports_matching {scan_* test_mode}]
@@ -80,14 +198,20 @@ proc place_level_pins {} {
 # Pass-through registers, placed once they are scan flops
 # The first register stage stands in the north strip and the second in the
 # south strip, both over the west lane column, so the 513 wires get a full
-# cycle between them and a few micrometres to each port. Bit k sits right under its own pin, six bits to a column of rows, since a
-# scan flop (1.35 um) is wider than the pin pitch (0.256 um). A flop that
-# would cover a tap moves east past it. Both stages are fixed, so placement
-# only adds the inverters and port buffers beside them.
+# cycle between them and a few micrometres to each port. Bit k sits right
+# under its own pin, six bits to a column of rows, since a scan flop
+# (1.35 um) is wider than the pin pitch (0.256 um). Each bit's inverter
+# (the flops give QN only) is an INVx6 in the three rows below the first
+# stage, so that it drives the whole M7 wire down to the second stage.
+# The inverter and its wire are marked dont_touch, because repair otherwise
+# strung four to ten buffers on each bit, some led round the front end, and
+# 2,700 of them crowded the spine. A cell that would cover a tap moves east
+# past it. All three are fixed on the row grid.
 proc place_level_registers {} {
-  set west_column 92.232
+  global west_column spine_top
+  lassign [core_edges] core_left core_bottom core_right core_top
   set pitch [expr {0.064 * 4}]
-  set rows 6
+  set site [microns 0.054]
   set orient [dict create]
   foreach row [[block] getRows] {
     dict set orient [lindex [$row getOrigin] 1] [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
@@ -98,27 +222,46 @@ proc place_level_registers {} {
     set box [$inst getBBox]
     dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  foreach {stage edge} {north top south bottom} {
-    set flops {}
+
+  set stages [dict create north {} south {} middle {}]
+  foreach stage {north south} {
     foreach flop [instances_matching "u_passthru.stage_$stage*"] {
-      if {[regexp {\[(\d+)\\?\]} [$flop getName] -> bit]} { lappend flops [list $bit $flop] }
+      if {[regexp {\[(\d+)\\?\]} [$flop getName] -> bit]} { dict lappend stages $stage [list $bit $flop] }
     }
-    if {[llength $flops] != 513} { error "[llength $flops] pass-through flops in the $stage stage" }
+    if {[llength [dict get $stages $stage]] != 513} { error "[llength [dict get $stages $stage]] pass-through flops in the $stage stage" }
+  }
+  foreach item [dict get $stages south] {
+    lassign $item bit flop
+    set driver ""
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} { error "bit $bit of the pass-through has no inverter before its second stage" }
+    $driver swapMaster [[ord::get_db] findMaster [regsub {x\d+_} [[$driver getMaster] getName] x6_]]
+    $driver setDoNotTouch 1
+    [[$flop findITerm D] getNet] setDoNotTouch 1
+    dict lappend stages middle [list $bit $driver]
+  }
+
+  foreach {stage top rows} [list north $core_top 6 middle [expr {$core_top - 6 * 0.27}] 3 south $core_bottom 6] {
     set next [dict create]
-    foreach item [lsort -integer -index 0 $flops] {
-      lassign $item bit flop
+    foreach item [lsort -integer -index 0 [dict get $stages $stage]] {
+      lassign $item bit cell
       set row [expr {$bit % $rows}]
-      set y [expr {$edge eq "top" ? 228.42 - 0.27 * ($row + 1) : 1.08 + 0.27 * $row}]
+      set y [expr {$stage eq "south" ? $top + 0.27 * $row : $top - 0.27 * ($row + 1)}]
       set bottom [microns $y]
       set left [microns [expr {$west_column + 2.0 + ($bit / $rows) * $rows * $pitch}]]
       if {[dict exists $next $row]} { set left [expr {max($left, [dict get $next $row])}] }
-      set width [[$flop getMaster] getWidth]
+      set left [expr {int(ceil($left / double($site))) * $site}]
+      set width [[$cell getMaster] getWidth]
       foreach span [expr {[dict exists $taps $bottom] ? [dict get $taps $bottom] : {}}] {
         lassign $span tap_left tap_right
         if {$left < $tap_right && $tap_left < $left + $width} { set left $tap_right }
       }
-      lassign [place_fixed $flop [expr {$left / double([[block] getDbUnitsPerMicron])}] $y [dict get $orient $bottom]] x
-      dict set next $row [expr {[microns $x] + $width}]
+      $cell setOrient [dict get $orient $bottom]
+      $cell setLocation $left $bottom
+      $cell setPlacementStatus FIRM
+      dict set next $row [expr {$left + $width}]
     }
   }
 }
