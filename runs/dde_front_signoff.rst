@@ -79,18 +79,21 @@ sign-off run.
 Open
 ----
 
-None of these belong to the layout:
+The whole run on commit cc45ddc's layout with the configuration in the
+repository (macro models of the lane added, ``s_axis_tkeep[0]`` allowed
+with its reason, the bench's resets falling just after power-up) passes
+every check but one::
 
-* ``structure``: ``fail unread_input: 1 unread inputs not listed under
-  [[allow]] what = "unread_input": s_axis_tkeep[0]``.
-* ``mutants``: ``fail all: 73.333 % (at least 85), 22 of 30 caught (3 others
-  proved equivalent)``.
-* ``gatesim``: all 20 items, for example ``fail synth/test=workload: fails
-  from ones: BENCH FAIL m_axis beat sent while core_rst_n is low (test
-  workload, at 0.000 ns)``, in the top that the front end is tested through.
-* ``record``: no row in ``runs/signoff.csv`` yet.
+    PASS  gatesim      20 of 20 items passed
+    PASS  structure    6 of 6 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+    SIGNOFF FAIL dde_front (not signed off): 26 passed; failed: mutants
 
-As for the lane, ``signoff/dde_front.toml`` lacks the ``[[macro]]`` entries
-of the lane's ``fakeregfile_64x64`` and ``fakeram7_64x256``, which the top's
-testbench instantiates. The run used a copy of the configuration outside
-the repository with those two entries added and nothing else changed.
+Setup slack 59.4 ps and hold slack 10.8 ps at sign-off, 44.6 mW on the
+workload. The eight survivors lie in the prescan's width check on partial
+miniblocks, the window's fill level past 128 words, the mover's stream
+queue and word credits near empty, the prescan's tail state and a
+``last_seen`` arm of its header parser, and one lost reset in the mover.
+They need bench patterns that fill the window and drain the lanes' credits,
+and error pages with over-limit widths on partial miniblocks.

@@ -166,3 +166,19 @@ in tclsh, and the GDS merge on a two-cell DEF, all outside the repository.
 
 The antenna check could not be seen to fail, because ASAP7 has no antenna
 rules and sign-off marks its own antenna check not applicable.
+
+Signed off
+----------
+
+With the bench's resets falling just after power-up and the partitions'
+benches running all ten tests, the whole run on the same layout passes and
+its figures are recorded in ``runs/signoff.csv``::
+
+    PASS  gatesim      20 of 20 items passed, 462 s
+    PASS  ir           2 of 2 items passed, 500 s
+    PASS  mutants      2 of 2 items passed, 537 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dde_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack 65.0 ps and hold slack 12.5 ps at sign-off, 58.0 mW on the
+workload.

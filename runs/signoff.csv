@@ -1,0 +1,47 @@
+name,figure,value
+dde_front,bench_cycles,12730
+dde_front,bench_input_bus_wide,5.2967
+dde_front,bench_lane_rate,1
+dde_front,bench_values_per_cycle,4
+dde_front,bench_values_per_cycle_headers_w28,3.9942
+dde_front,bench_values_per_cycle_headers_w29,3.9942
+dde_front,bench_values_per_cycle_headers_w30,3.9942
+dde_front,bench_values_per_cycle_headers_w31,3.9942
+dde_front,bench_values_per_cycle_headers_w32,3.9942
+dde_front,bench_values_per_cycle_w32,4.0015
+dde_front,bench_values_per_cycle_wide,4.0029
+dde_front,cell_area_um2,4836.51
+dde_front,core_area_um2,15418.5
+dde_front,die_area_um2,16057.5
+dde_front,excepted_endpoints,0
+dde_front,exceptions,1
+dde_front,hold_slack_ns,0.010756
+dde_front,period_ns,0.9091
+dde_front,power_mw,44.5638
+dde_front,setup_slack_ns,0.059402
+dde_front,synth_cells,24479
+dde_front,timed_endpoints,28190
+dde_front,wire_length_um,271789
+dde_lane,bench_cycles,12730
+dde_lane,bench_input_bus_wide,5.2967
+dde_lane,bench_lane_rate,1
+dde_lane,bench_values_per_cycle,4
+dde_lane,bench_values_per_cycle_headers_w28,3.9942
+dde_lane,bench_values_per_cycle_headers_w29,3.9942
+dde_lane,bench_values_per_cycle_headers_w30,3.9942
+dde_lane,bench_values_per_cycle_headers_w31,3.9942
+dde_lane,bench_values_per_cycle_headers_w32,3.9942
+dde_lane,bench_values_per_cycle_w32,4.0015
+dde_lane,bench_values_per_cycle_wide,4.0029
+dde_lane,cell_area_um2,3908.46
+dde_lane,core_area_um2,12124.7
+dde_lane,die_area_um2,12615.8
+dde_lane,excepted_endpoints,0
+dde_lane,exceptions,1
+dde_lane,hold_slack_ns,0.012547
+dde_lane,period_ns,0.9091
+dde_lane,power_mw,58.0219
+dde_lane,setup_slack_ns,0.064966
+dde_lane,synth_cells,19697
+dde_lane,timed_endpoints,26454
+dde_lane,wire_length_um,175765
