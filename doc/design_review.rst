@@ -4,9 +4,9 @@ Design review
 Each row is a fault found in the design by working a concrete case through it,
 with the fix now in the specification and the test or run that must show it.
 Rows R1 to R12 come from the first reading and S1 to S4 from a second reading.
-Testbench runs are named by their ``+test`` argument. The results are from the
-runs at commit 34e7fce, where all ten testbench runs pass in Verilator and in
-the simulator and the sign-off command's bench check passes. Layout results
+Testbench runs are named by their ``+test`` argument. The testbench results are
+from the runs at commit 34e7fce, where all ten testbench runs pass in
+Verilator and in the simulator and the sign-off command's bench check passes. Layout results
 name their run record.
 
 .. list-table::
@@ -71,8 +71,9 @@ name their run record.
        to about 344 x 210 um (estimate, 387.1 x 229.5 um once placed).
      - global route of the top with no overflow, congestion map in the run
        record
-     - open: the top's global route overflows (*Top-level global
-       route*), and the floorplan is being reworked
+     - open: with the output stage at the spine's east end and a 57.78 um
+       spine re-derived from the measured cut, the global route is 80 tracks
+       over, all in the spine's centre (run 14, *Top-level global route*)
    * - R6
      - Full rate through the grant loop needs about ten 512-bit output FIFO
        entries, over 5,000 flops. With the pass-through and the total FIFOs the
@@ -84,7 +85,8 @@ name their run record.
        8 / ``LANE_RATE`` places and a skid register.
      - first synthesis, cell counts per level
      - counts recorded (*Floorplan sizes from the first synthesis*), top
-       35,712 cells against 17,000. Output FIFO then cut to 5 ring places
+       35,712 cells against 17,000. Output FIFO then cut to 5 ring places,
+       and the top synthesizes to 27,229 cells
    * - R7
      - A page of 8,193 values gives 1,024 lane beats but 1,025 output beats.
        With the lanes running ahead, the next page's first lane beat meets the
@@ -136,8 +138,8 @@ name their run record.
      - The pass-through runs on M7 over the west lane column, with its first
        stage in a north edge strip and its second in a south edge strip.
      - placement of the top, flat timing of the pass-through at both corners
-     - open: stage to stage missed by 33 ps at placement
-       (*Top-level placement*). Flat timing not run yet
+     - placement: stage to stage +464 ps with the inverters fixed under the
+       first stage (run 14, *Top-level placement*). Flat timing not run yet
    * - S1
      - Page events had no flow control. A stream of one-value pages with
        ``m_axis_tready`` low overflows the top's page queue.
