@@ -13,24 +13,26 @@ Each check was seen to fail once on a bad input, in a scratch session on
 the placed lane (``flow/lib/checks.tcl`` procedures, the checker script
 and the equivalence script unchanged):
 
-=================================== ==================================================================
-bad input                           result
-=================================== ==================================================================
-SDC naming ``no_such_port``         ``1 constraint targets match nothing``
-SDC with the clock alone            ``check_setup is not clean`` (the SE pins and ports listed)
-one register file moved onto another ``macro g_buffer\[1\].u_rf.u_macro overlaps g_buffer\[0\].u_rf.u_macro``
-one cell's VDD pin disconnected     ``unconnected supply: _23122_/VDD``
-floorplan DEF, before stitching     ``chain 0: not stitched from scan_in[0] to scan_out[0] (0 flops followed)``
-lane DEF held to the front end's    ``base_value[20] on the bottom edge, not right`` and 984 more
-pin sides
-placed netlist with one AND2 made   ``Verdict: NOT-EQUIVALENT (exit 1)``, suspect ``drain_data[10]``
+==================================== =====================================================
+bad input                            result
+==================================== =====================================================
+SDC naming ``no_such_port``          ``1 constraint targets match nothing``
+SDC with the clock alone             ``check_setup is not clean`` (the SE pins and ports
+                                     listed)
+one register file moved onto another ``macro g_buffer\[1\].u_rf.u_macro overlaps
+                                     g_buffer\[0\].u_rf.u_macro``
+one cell's VDD pin disconnected      ``unconnected supply: _23122_/VDD``
+floorplan DEF, before stitching      ``chain 0: not stitched from scan_in[0] to
+                                     scan_out[0] (0 flops followed)``
+lane DEF held to the front end's     ``base_value[20] on the bottom edge, not right`` and
+pin sides                            984 more
+placed netlist with one AND2 made    not equivalent (exit 1), suspect ``drain_data[10]``
 an OR2
-=================================== ==================================================================
+==================================== =====================================================
 
-On the unchanged lane the equivalence check passed in 8 s::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+On the unchanged lane the equivalence check passed in 8 s, with ``scan_en``
+held at 0 and registers matched freely. The checker's own lines are quoted in
+the tools' notes.
 
 The floorplan check also found two faults of its own first version: it
 missed buffers and inverters that repair puts into the chains and into the
