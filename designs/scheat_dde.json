@@ -73,7 +73,9 @@
       "+test=resets +seed=2",
       "+test=apb_reset +seed=3",
       "+test=regs",
-      "+test=tiny"
+      "+test=tiny",
+      "+test=backlog",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -350,6 +350,125 @@ def case_short32(rng):
     return pages
 
 
+def mixed_widths(rng, bits, last):
+    """Widths across the type's range, and 1 to 3 in the last block.
+
+    The last block's minimum delta must fit a one-byte varint whatever delta
+    lands in its first slot, so its widths stay small. The other blocks stay
+    below the type's width so that their small minimum deltas are kept.
+    """
+    wide = uniform_widths(rng, 1, bits - 2)
+    narrow = uniform_widths(rng, 1, 3)
+    return lambda block, mini: narrow(block, mini) if block == last else wide(block, mini)
+
+
+def partial_page(rng, int64, mini, count, length, width_bytes, error):
+    """A page whose last block ends with count values in miniblock mini.
+
+    width_bytes replaces the last block's width bytes, and length is the
+    varint length of its minimum delta.
+    """
+    bits = 64 if int64 else 32
+    blocks = rng.choice((0, 0, 1))
+    total = 1 + 128 * blocks + 32 * mini + count
+    width_of = mixed_widths(rng, bits, blocks)
+
+    def options(block):
+        widths = tuple(width_of(block, index) for index in range(4))
+        if block != blocks:
+            return BlockOptions(widths=widths)
+        return BlockOptions(widths=widths, width_bytes=width_bytes, min_delta_length=length,
+                            padding=(1 << bits) - 1)
+
+    header = HeaderOptions(lengths=(rng.choice((None, 3)), None, rng.choice((None, 4)), None))
+    if error:
+        values = make_values(rng, int64, total, rng.getrandbits(bits), width_of,
+                             lambda block: rng.randint(-60, 60))
+        return Page(encode_page(values, int64, blocks=options, header=header), int64, error=error,
+                    filler=FILLER)
+    return good_page(rng, int64, total, width_of, blocks=options, min_of=lambda block: rng.randint(-60, 60),
+                     header=header, filler=FILLER)
+
+
+def case_partial(rng):
+    pages = []
+
+    # The width check runs once for each varint length of the minimum delta
+    # and each miniblock, so every pair gets an over-limit width on a
+    # miniblock of 16 values and one of 2, each followed by a good page that
+    # ends with as many values in the miniblock before and whose empty
+    # miniblocks carry nonzero width bytes, some over the limit.
+    for int64 in (False, True):
+        bits = 64 if int64 else 32
+        for length in range(1, (10 if int64 else 5) + 1):
+            for mini in range(4):
+                for count in (16, 2):
+                    bad = rng.choice((bits + 1, 100, 127, 255))
+                    width_bytes = [None] * 4
+                    width_bytes[mini] = bad
+                    pages.append(partial_page(rng, int64, mini, count, length, tuple(width_bytes), 2))
+
+                    # the miniblock after the last values is empty
+                    last = mini - 1 if mini else 0
+                    empty = [None] * 4
+                    for index in range(last + 1, 4):
+                        empty[index] = 7 if index == mini or count == 2 else rng.choice((bits + 1, 255))
+                    pages.append(partial_page(rng, int64, last, count, length, tuple(empty), 0))
+
+            # 31 values over the limit, then 2 good ones, in the last miniblock
+            pages.append(partial_page(rng, int64, 3, 31, length, (None, None, None, bits + 1), 2))
+            pages.append(partial_page(rng, int64, 3, 2, length, (None,) * 4, 0))
+    return pages
+
+
+def case_header_end(rng):
+    pages = []
+
+    # one-value pages whose header ends at each byte from 4 to 24 of the beat
+    # that carries tlast
+    for int64 in (False, True):
+        limit = 10 if int64 else 5
+        for size in range(5, 16 + limit):
+            spare = size - 5
+            lengths = [2, 1, 1, 1]
+            for field in (3, 0, 1, 2):
+                room = (limit if field == 3 else 5) - lengths[field]
+                step = min(room, spare)
+                lengths[field] += step
+                spare -= step
+            if spare:
+                continue
+            first = rng.getrandbits(6)
+            header = HeaderOptions(lengths=tuple(lengths))
+            pages.append(Page(encode_page([first], int64, header=header), int64, values=[first]))
+
+            # no values, and two values cut off at the end of the header
+            pages.append(Page(encode_page([], int64, header=header), int64, values=[]))
+            values = [first, rng.getrandbits(6)]
+            data = encode_page(values, int64, header=header)
+            pages.append(Page(data[:size], int64, error=3, filler=FILLER))
+    return pages
+
+
+def case_w64(rng):
+    pages = [good_page(rng, True, 24 * 128 + 1, uniform_widths(rng, 57, 64))]
+    pages.append(good_page(rng, True, 24 * 128 + 1, fixed_width(64)))
+    pages.append(good_page(rng, True, 24 * 128 + 1, uniform_widths(rng, 57, 64)))
+    return pages
+
+
+def case_trailers(rng):
+    pages = []
+    for _ in range(60):
+        int64 = rng.random() < 0.5
+        bits = 64 if int64 else 32
+        count = rng.choice((1, 2, 33, 129, 130, 257, 600, 1000))
+        trailer = bytes(rng.getrandbits(8) for _ in range(rng.choice((1, 2, 5, 13, 31, 32, 33, 64, 100))))
+        pages.append(good_page(rng, int64, count, uniform_widths(rng, 0, bits), trailer=trailer,
+                               filler=FILLER))
+    return pages
+
+
 CASES = {
     "workload": (case_workload, 101),
     "w32": (case_w32, 102),
@@ -360,6 +479,10 @@ CASES = {
     "multi": (case_multi, 107),
     "tiny": (case_tiny, 108),
     "short32": (case_short32, 109),
+    "partial": (case_partial, 110),
+    "header_end": (case_header_end, 111),
+    "trailers": (case_trailers, 112),
+    "w64": (case_w64, 113),
 }
 
 

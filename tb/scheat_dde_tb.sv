@@ -1512,6 +1512,186 @@ module scheat_dde_tb;
     wait_done(2000);
   endtask
 
+  // waits until the input has taken no beat for idle_limit cycles
+  task automatic wait_input_idle(input int idle_limit, input string what);
+    int taken;
+    int idle;
+    int waited;
+    taken = -1;
+    idle = 0;
+    waited = 0;
+    while (idle < idle_limit) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 40000)
+        fail($sformatf("input still moving 40000 cycles after m_axis_tready fell (%s)", what));
+      idle = in_taken == taken ? idle + 1 : 0;
+      taken = in_taken;
+    end
+  endtask
+
+  // one output beat at a time, so lanes free their words one by one
+  task automatic trickle(input int beats, input int spacing);
+    snk_until = snk_idx;
+    snk_mode = READY_UNTIL;
+    for (int index = 0; index < beats && snk_idx < snk_to && (index < 40 || src_idx < src_to); index++) begin
+      snk_until = snk_idx + 1;
+      core_cycles(spacing);
+    end
+  endtask
+
+  task automatic test_backlog();
+    int wide_first;
+    int wide_end;
+    int w32_first;
+    int w32_end;
+    int trail_first;
+    int trail_end;
+    int w64_first;
+    int w64_end;
+    real rate;
+    real limit;
+    int first;
+    int last;
+    int restart;
+    int restart_end;
+
+    load_case("wide", wide_first, wide_end);
+    load_case("w32", w32_first, w32_end);
+    load_case("trailers", trail_first, trail_end);
+    load_case("w64", w64_first, w64_end);
+    reset_both(100.0);
+
+    // w64 at full rate first: at width 64 the input bus and the lanes give
+    // the same rate, so every input cycle lost shows
+    stream(w64_first, w64_end, 0);
+    wait_done(2000);
+    rate = alone_rate(w64_first, w64_end);
+    limit = bus_rate(w64_first, w64_end);
+    if (limit > 4.0 * LANE_RATE)
+      limit = 4.0 * LANE_RATE;
+    $display("FIGURE values_per_cycle_w64 %0.4f", rate);
+    $display("w64: limit %0.4f, %s", limit, spans(w64_first, w64_end));
+    if (rate < 0.98 * limit)
+      fail($sformatf("rate %0.4f at width 64 is more than 2%% below its limit %0.4f", rate, limit));
+
+    // At widths near 64 the lanes run out of word credits before descriptor
+    // credits, so the window fills behind the mover. The output trickles out
+    // until the last beat is in, and the mover then reads the whole backlog
+    // with the write pointer standing still.
+    for (int round = 0; round < 2; round++) begin
+      snk_mode = READY_HOLD;
+      stream(w64_first + 2 * round, w64_end, 0);
+      wait_input_idle(200, "w64");
+      if (src_idx >= src_to)
+        fail($sformatf("all %0d input beats of case w64 taken with m_axis_tready low", src_to - src_from));
+      $display("w64 round %0d: %0d of %0d input beats in with m_axis_tready low", round, src_idx - src_from,
+               src_to - src_from);
+      trickle(2000, 4 + 8 * round);
+      if (src_idx < src_to)
+        fail("case w64 input not all taken while the output trickled");
+      snk_mode = round == 0 ? READY_ALWAYS : READY_RANDOM;
+      wait_done(5000);
+      snk_mode = READY_ALWAYS;
+    end
+
+    // output held on pages far larger than the lane buffers until the input
+    // stops, then released at once, beat by beat or under stalls
+    for (int round = 0; round < 4; round++) begin
+      first = round % 2 == 0 ? wide_first : w32_first;
+      last = round % 2 == 0 ? wide_end : w32_end;
+      snk_mode = READY_HOLD;
+      stream(first, last, 0);
+      wait_input_idle(200, "backlog");
+      if (src_idx >= src_to)
+        fail($sformatf("all %0d input beats taken with m_axis_tready low", src_to - src_from));
+      $display("backlog round %0d: %0d of %0d input beats in with m_axis_tready low", round, src_idx - src_from,
+               src_to - src_from);
+      if (round >= 2)
+        trickle(60, 25);
+      snk_mode = round == 3 ? READY_RANDOM : READY_ALWAYS;
+      wait_done(5000);
+      snk_mode = READY_ALWAYS;
+    end
+
+    // core reset while a wide page is held in the mover, while it moves at
+    // full rate and under output stalls, then the pages after it
+    for (int point = 0; point < 3; point++) begin
+      snk_mode = point == 0 ? READY_HOLD : point == 1 ? READY_ALWAYS : READY_RANDOM;
+      stream(wide_first, wide_end, 0);
+      if (point == 0)
+        wait_input_idle(200, "reset in backlog");
+      else
+        wait_mid_page(wide_first + point - 1);
+      restart = point == 1 ? w32_first : wide_first;
+      restart_end = point == 1 ? w32_end : wide_end;
+      core_reset_in_traffic(restart, restart_end, RESET_MIN_NS, 1'b0);
+      if (point == 0)
+        snk_mode = READY_ALWAYS;
+      wait_done(5000);
+      snk_mode = READY_ALWAYS;
+      $display("core reset %0d while moving case wide: pages after it decoded", point);
+    end
+
+    // pages with bytes after their last block, back to back, under output
+    // stalls and then with the output held until the input stops
+    snk_mode = READY_RANDOM;
+    stream(trail_first, trail_end, 0);
+    wait_done(5000);
+    snk_mode = READY_HOLD;
+    stream(trail_first, trail_end, 0);
+    wait_input_idle(200, "trailers");
+    $display("trailers: %0d of %0d input beats in with m_axis_tready low", src_idx - src_from, src_to - src_from);
+    trickle(40, 15);
+    snk_mode = READY_ALWAYS;
+    wait_done(5000);
+    stream(trail_first, trail_end, 0);
+    wait_done(2000);
+  endtask
+
+  task automatic expect_errors(input int errors, input logic [31:0] flags);
+    expect_reg(ADDR_ERR_STATUS, flags, 32'h7);
+    expect_reg(ADDR_ERROR_COUNT, errors);
+    apb_write(ADDR_ERR_STATUS, 32'h7);
+    apb_write(ADDR_ERROR_COUNT, 32'h0);
+  endtask
+
+  task automatic test_edges();
+    int partial_first;
+    int partial_end;
+    int header_first;
+    int header_end;
+
+    load_case("partial", partial_first, partial_end);
+    load_case("header_end", header_first, header_end);
+    if (errors_of(partial_first, partial_end) != (partial_end - partial_first) / 2)
+      fail("case partial is not error pages and good pages in turn");
+    reset_both(100.0);
+
+    // each case alone at full rate, then with input gaps and output stalls
+    stream(partial_first, partial_end, 0);
+    wait_done(2000);
+    expect_errors(errors_of(partial_first, partial_end), 32'h2);
+    stream(header_first, header_end, 0);
+    wait_done(2000);
+    expect_errors(errors_of(header_first, header_end), 32'h4);
+
+    // every page alone, so that a block that overruns its page stops the input
+    for (int page = partial_first; page < header_end; page++) begin
+      stream(page, page + 1, 0);
+      wait_done(2000);
+    end
+    apb_write(ADDR_ERR_STATUS, 32'h7);
+    apb_write(ADDR_ERROR_COUNT, 32'h0);
+    snk_mode = READY_RANDOM;
+    stream(partial_first, header_end, 30);
+    wait_done(5000);
+    stream(header_first, header_end, 70);
+    wait_done(5000);
+    snk_mode = READY_ALWAYS;
+    expect_errors(errors_of(partial_first, header_end) + errors_of(header_first, header_end), 32'h6);
+  endtask
+
   // ---------------------------------------------------------------------------
   // run
 
@@ -1526,7 +1706,7 @@ module scheat_dde_tb;
     snk_state = 32'h5EED_0BAD ^ (seed * 32'hC2B2_AE35);
     nbr_state = 32'h2545_F491 ^ (seed * 32'h27D4_EB2F);
 
-    watchdog_ns = 100_000;
+    watchdog_ns = test_name == "backlog" ? 400_000 : 100_000;
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -1545,6 +1725,8 @@ module scheat_dde_tb;
       "apb_reset": test_apb_reset();
       "regs": test_regs();
       "tiny": test_tiny();
+      "backlog": test_backlog();
+      "edges": test_edges();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
