@@ -97,3 +97,22 @@ queue and word credits near empty, the prescan's tail state and a
 ``last_seen`` arm of its header parser, and one lost reset in the mover.
 They need bench patterns that fill the window and drain the lanes' credits,
 and error pages with over-limit widths on partial miniblocks.
+
+Signed off
+----------
+
+With the testbench's backlog and edges runs (twelve runs in all), which
+fill the staging window and send over-limit widths on partial miniblocks,
+the mutant bar is met and the whole run on the same layout passes; its
+figures are recorded in ``runs/signoff.csv``::
+
+    PASS  gatesim      24 of 24 items passed, 483 s
+    PASS  mutants      2 of 2 items passed, 572 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dde_front: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Four mutants still survive: the mover's stream queue never holds four
+entries, a lane's word credit never stands at exactly one with a write
+waiting, the prescan's tail state stuck on in its accept term, and a lost
+reset of the mover's ``last_valid`` (a hand-made copy of that fault is
+caught by the backlog run, so the drawn mutant differs from it).

@@ -9,6 +9,7 @@ dde_front,bench_values_per_cycle_headers_w30,3.9942
 dde_front,bench_values_per_cycle_headers_w31,3.9942
 dde_front,bench_values_per_cycle_headers_w32,3.9942
 dde_front,bench_values_per_cycle_w32,4.0015
+dde_front,bench_values_per_cycle_w64,4.0013
 dde_front,bench_values_per_cycle_wide,4.0029
 dde_front,cell_area_um2,4836.51
 dde_front,core_area_um2,15418.5
