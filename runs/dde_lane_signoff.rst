@@ -182,3 +182,7 @@ its figures are recorded in ``runs/signoff.csv``::
 
 Setup slack 65.0 ps and hold slack 12.5 ps at sign-off, 58.0 mW on the
 workload.
+
+The run was repeated on commit 23bdac8 with the twelve-run testbench, on the
+same layout, and passed again (``SIGNOFF PASS dde_lane: 27 passed``); its
+figures replace the earlier ones in ``runs/signoff.csv``.

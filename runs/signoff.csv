@@ -33,6 +33,7 @@ dde_lane,bench_values_per_cycle_headers_w30,3.9942
 dde_lane,bench_values_per_cycle_headers_w31,3.9942
 dde_lane,bench_values_per_cycle_headers_w32,3.9942
 dde_lane,bench_values_per_cycle_w32,4.0015
+dde_lane,bench_values_per_cycle_w64,4.0013
 dde_lane,bench_values_per_cycle_wide,4.0029
 dde_lane,cell_area_um2,3908.46
 dde_lane,core_area_um2,12124.7
