@@ -385,13 +385,18 @@ module dde_merge
   logic [511:0] shifted;
   logic [511:0] merged;
 
-  // Lanes drain only in their scheduled slots, so their valids select the beat.
-  always_comb begin
-    lane_beat = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_beat = lane_beat | (drain_data[lane] & {512{drain_valid[lane]}});
-    end
-  end
+  // Lanes drain only in their scheduled slots, so their valids select the
+  // beat. Lanes 0 and 1 stand in the west column and lanes 2 and 3 in the
+  // east one, so each column's pair is chosen first and kept as a net of its
+  // own: one wire a bit then crosses the die's centre. Left free, synthesis
+  // joined the west pair last on half the bits, and those bits crossed the
+  // centre twice.
+  (* keep *) logic [511:0] west_beat;
+  (* keep *) logic [511:0] east_beat;
+
+  assign west_beat = (drain_data[0] & {512{drain_valid[0]}}) | (drain_data[1] & {512{drain_valid[1]}});
+  assign east_beat = (drain_data[2] & {512{drain_valid[2]}}) | (drain_data[3] & {512{drain_valid[3]}});
+  assign lane_beat = west_beat | east_beat;
 
   assign slot_zero = slot_first[LAST] ? slot_value[LAST] : carry_value;
   assign shifted = {lane_beat[447:0], slot_zero};

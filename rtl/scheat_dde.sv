@@ -50,11 +50,22 @@ module scheat_dde
   // handshakes at once. The page input and the result output are on opposite
   // edges, and each gets its own core reset synchronizer to stand by its
   // ports. Everything else takes the core reset from one more register, which
-  // the partitions register again at their inputs.
+  // the partitions register again at their inputs. That register has a copy
+  // for each block that it resets, so that each copy stands by its block's
+  // registers: as one register it fanned out over the whole die, and its
+  // buffer tree took a cycle (-228 ps at placement).
   logic core_rst_async_n;
   logic output_rst_async_n;
   logic apb_rst_async_n;
-  logic core_rst_n_q;
+  // copies of the core reset register, one for each block it resets
+  localparam int RST_FRONT = 0;
+  localparam int RST_LANE  = 1;  // 1 to 4, one a lane
+  localparam int RST_SCAN  = 5;
+  localparam int RST_MERGE = 6;
+  localparam int RST_APB   = 7;
+  localparam int RST_REGS  = 8;
+  localparam int RST_COPIES = 9;
+  logic [RST_COPIES-1:0] core_rst_n_q;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -78,7 +89,7 @@ module scheat_dde
   );
 
   always_ff @(posedge core_clk) begin
-    core_rst_n_q <= core_rst_async_n;
+    core_rst_n_q <= {RST_COPIES{core_rst_async_n}};
   end
 
   // page input gating
@@ -129,7 +140,7 @@ module scheat_dde
   // front end
   dde_front u_front (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RST_FRONT]),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tuser  (s_axis_tuser),
@@ -164,7 +175,7 @@ module scheat_dde
   // lanes
   dde_lane u_lane0 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RST_LANE + 0]),
     .in_wdata    (lane_wdata),
     .in_wvalid   (lane_wvalid[0]),
     .in_dvalid   (lane_dvalid[0]),
@@ -194,7 +205,7 @@ module scheat_dde
 
   dde_lane u_lane1 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RST_LANE + 1]),
     .in_wdata    (lane_wdata),
     .in_wvalid   (lane_wvalid[1]),
     .in_dvalid   (lane_dvalid[1]),
@@ -224,7 +235,7 @@ module scheat_dde
 
   dde_lane u_lane2 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RST_LANE + 2]),
     .in_wdata    (lane_wdata),
     .in_wvalid   (lane_wvalid[2]),
     .in_dvalid   (lane_dvalid[2]),
@@ -254,7 +265,7 @@ module scheat_dde
 
   dde_lane u_lane3 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RST_LANE + 3]),
     .in_wdata    (lane_wdata),
     .in_wvalid   (lane_wvalid[3]),
     .in_dvalid   (lane_dvalid[3]),
@@ -285,7 +296,7 @@ module scheat_dde
   // offset scan
   dde_scan u_scan (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RST_SCAN]),
     .tot_valid   (tot_valid),
     .tot_sum     (tot_sum),
     .tot_first   (tot_first[0]),
@@ -310,7 +321,7 @@ module scheat_dde
 
   dde_merge u_merge (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RST_MERGE]),
     .pg_valid     (pg_valid),
     .pg_end       (pg_end),
     .pg_first     (pg_first),
@@ -363,7 +374,7 @@ module scheat_dde
     .pslverr          (apb_pslverr),
     .core_rst_async_n (core_rst_async_n),
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_q),
+    .core_rst_n       (core_rst_n_q[RST_APB]),
     .reg_access       (reg_access),
     .reg_write        (reg_write),
     .reg_index        (reg_index),
@@ -381,7 +392,7 @@ module scheat_dde
   logic [3:0] count_values_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n_q) begin
+    if (!core_rst_n_q[RST_REGS]) begin
       count_page_q <= 1'b0;
       count_error_q <= 1'b0;
       count_values_q <= 4'd0;
@@ -394,7 +405,7 @@ module scheat_dde
 
   dde_regs u_regs (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RST_REGS]),
     .access       (reg_access),
     .write        (reg_write),
     .index        (reg_index),
