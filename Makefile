@@ -3,9 +3,8 @@
 .DEFAULT_GOAL := all
 LEVELS := dde_lane dde_front scheat_dde
 PARTITIONS := dde_lane dde_front
-# levels taken to GDS by the generic stages; the top joins once its global
-# route is clean
-BACKEND_LEVELS := $(PARTITIONS)
+# levels taken to GDS by the generic stages
+BACKEND_LEVELS := $(LEVELS)
 BUILD := build
 PYTHON ?= python3
 
@@ -14,7 +13,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # Flow scripts that each layout step reads
-STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/regions.tcl
 FLOORPLAN_LIB := $(STEP_LIB) flow/lib/run_floorplan.tcl flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl
 GLOBAL_PLACE_LIB := $(STEP_LIB) flow/lib/run_global_place.tcl flow/lib/scan.tcl flow/lib/dont_use.tcl
 PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl
@@ -32,7 +31,7 @@ SDC_scheat_dde := constraints/scheat_dde_func.sdc constraints/scheat_dde_shift.s
 BLACKBOXES_scheat_dde := $(PARTITIONS)
 VIEWS_scheat_dde := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_slow.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
 
-.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) $(foreach l,$(BACKEND_LEVELS),route-$(l) final-$(l)) route-scheat_dde
+.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) $(foreach l,$(BACKEND_LEVELS),route-$(l) final-$(l)) $(foreach l,$(LEVELS),global-route-$(l))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -137,15 +136,18 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
-# top-level global route for congestion
-$(BUILD)/scheat_dde/route.sum: $(BUILD)/scheat_dde/place.done FORCE
-	$(call checksum,$(BUILD)/scheat_dde/place.odb $(STEP_LIB) flow/lib/run_global_route.tcl flow/scheat_dde/setup.tcl)
+# global route of a placed level, for congestion and overflow
+define global_route_rules
+$(BUILD)/$(1)/global_route.sum: $(BUILD)/$(1)/place.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/place.odb $$(STEP_LIB) flow/lib/run_global_route.tcl flow/$(1)/setup.tcl)
 
-$(BUILD)/scheat_dde/route.done: $(BUILD)/scheat_dde/route.sum
-	$(call layout,scheat_dde,flow/lib/run_global_route.tcl,$(BUILD)/scheat_dde/global_route.log)
-	sha256sum $(BUILD)/scheat_dde/global_route.odb > $@
+$(BUILD)/$(1)/global_route.done: $(BUILD)/$(1)/global_route.sum
+	$$(call layout,$(1),flow/lib/run_global_route.tcl,$(BUILD)/$(1)/global_route.log)
+	sha256sum $(BUILD)/$(1)/global_route.odb > $$@
 
-route-scheat_dde: $(BUILD)/scheat_dde/route.done
+global-route-$(1): $(BUILD)/$(1)/global_route.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call global_route_rules,$(level))))
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))

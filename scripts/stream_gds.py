@@ -70,7 +70,10 @@ def main():
     if faults:
         sys.exit(f"{faults} cells without layout")
 
-    merged.write(args.gds)
+    # without timestamps the same layout streams to the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.gds, options)
     print(f"wrote {args.gds}: {merged.cells()} cells")
 
 

@@ -48,8 +48,10 @@ if {$x > $core_right + 0.01} { error "macro row is [format %.2f [expr {$x - $cor
 
 # Pins, placed once the grid is in
 # Every pin faces the spine. They fill the east 100 um of the south edge,
-# nearest the die's centre, on M5 and M3.
+# nearest the die's centre, on M3 alone. The top mirrors the east lanes
+# about y, and no offset puts the pins of both M3 and M5 on the top's
+# tracks there.
 proc place_level_pins {} {
   set_io_pin_constraint -region bottom:37-137 -pin_names [ports_matching *]
-  place_pins -hor_layers {M4} -ver_layers {M5 M3} -corner_avoidance 1.0
+  place_pins -hor_layers {M4} -ver_layers {M3} -corner_avoidance 1.0
 }

@@ -1,12 +1,14 @@
 # Clock tree procedures shared by the levels
 
 # Clock pins of the macros, as {instance pin net} triples, taken off their
-# nets.
+# nets. Partitions stay on the tree, which balances them by the insertion
+# delay that their timing views give.
 proc detach_macro_clocks {} {
+  global partitions
   sta::worst_slack_cmd max
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partitions} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal]} continue

@@ -57,22 +57,28 @@ proc partition_grid {} {
   pdngen
 }
 
-# Top grid: rails and M5 and M6 straps where the top has its own cells, M7
+# Top grid: rails and M3 and M6 straps where the top has its own cells, M7
 # straps over everything to reach the partitions' M6 pins, and an M8 and M9
-# mesh on the 40 um bump grid over the whole die.
+# mesh on the 40 um bump grid over the whole die. The partitions' M5 straps
+# join the rails with a via stack at every row, whose M4 pads took a third
+# of M4's tracks in their gcell column, and the spine's east-west traffic
+# overflowed in just those columns. The top's M3 straps take the rails
+# with single vias and reach M6 only where they cross an M6 strap.
 proc top_grid {} {
   supply_connections
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M2 M3}
+  # one row of cuts on minimum-width M4 and M5: at full size the stack's
+  # pads took six M4 tracks where each M3 strap crosses an M6 strap
+  add_pdn_connect -grid core -layers {M3 M6} -max_rows 1 -min_width_layers {M4 M5}
   # pdngen's default via arrays break the deck's cut spacing above M6
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}

@@ -19,7 +19,9 @@ set macro_clocks [detach_macro_clocks]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
-attach_macro_clocks $macro_clocks [lindex $clock_buffers 0] $macro_clock_levels
+if {[llength $macro_clocks]} {
+  attach_macro_clocks $macro_clocks [lindex $clock_buffers 0] $macro_clock_levels
+}
 set_propagated_clock [all_clocks]
 
 # The SDC's budgets follow the tree once it is built.
@@ -31,6 +33,7 @@ insertion_delay $build/clock_latency.txt
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+settle_regions
 detailed_placement
 check_placement -verbose
 

@@ -5,9 +5,11 @@ read_db $build/place.odb
 read_constraints constraints/${level}_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+foreach {layers share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
 
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $build/congestion.rpt \
   -guide_file $build/global_route.guide
 

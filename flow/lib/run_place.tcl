@@ -12,6 +12,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 30
+settle_regions
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 with_output_to_variable text {
-  global_route -congestion_iterations 50 -verbose \
+  global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build/route_congestion.rpt \
     -guide_file $build/route.guide
 }
@@ -28,6 +28,7 @@ if {$overflow} { error "global route overflow: $overflow" }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+settle_regions
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -54,6 +55,7 @@ read_constraints constraints/${level}_func.sdc
 read_spef $build/route.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+settle_regions
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -verbose 1

@@ -23,8 +23,8 @@
 #
 # From west to east: 1.08 um margin, the west input strip (16.2 um, so its
 # rows stay over 14 um after the halo), the front end (70.632), a routing
-# channel without rows (4.32), two lane columns (2 x 138.24), the east strip
-# (17.28) and 1.08: 387.072 um, 1.53 times the height.
+# channel without rows (4.392), two lane columns (2 x 138.24, 0.198 apart),
+# the east strip (17.01) and 1.08: 387.072 um, 1.53 times the height.
 initialize_floorplan -site asap7sc7p5t \
   -die_area {0 0 387.072 253.26} \
   -core_area {1.08 1.08 385.992 252.18}
@@ -32,45 +32,74 @@ source $platform/openRoad/make_tracks.tcl
 
 # Partitions
 # The south row is mirrored about x and the east column about y, so that
-# every lane's pins face the spine and gather at the die's centre. The front
-# end is 23.76 um shorter than the core and stands near its middle, on the
-# 2.16 um grid, which puts its lane-bus pins (97 to 130 um up its east
-# edge) inside the spine.
-set west_column 92.232
-set east_column 230.472
+# every lane's pins face the spine and gather at the die's centre. The
+# lane's pins stand on its M3 tracks, and the columns are set so that
+# they stand on the top's tracks in both: the west one starts on a
+# multiple of 0.036 um, and the east one ends 0.018 um past one, since its
+# pins count from that edge. The columns stand 0.198 um apart, since the
+# lanes' abstracts, 0.018 um apart, broke the spacing rules on M4 to M6. The front end is 23.76 um shorter than the
+# core and stands near its middle, on a multiple of 0.192 um, where the M4
+# and M6 track grids meet, since its pins are on those layers. That puts
+# its lane-bus pins (97 to 130 um up its east edge) inside the spine.
+set west_column 92.304
+set east_column [expr {$west_column + 138.24 + 0.198}]
 set south_row 6.48
 set lane_height 91.26
 set spine_bottom [expr {$south_row + $lane_height}]
 set spine_top [expr {$spine_bottom + 57.78}]
 set north_row $spine_top
 lassign [core_edges] core_left core_bottom core_right core_top
-set front_bottom [expr {floor(($core_bottom + ($core_top - $core_bottom - [height_of [instance u_front]]) / 2) / 2.16) * 2.16}]
-place_fixed [instance u_front] 17.28 $front_bottom R0
-place_fixed [instance u_lane0] $west_column $north_row R0
-place_fixed [instance u_lane1] $west_column $south_row MX
-place_fixed [instance u_lane2] $east_column $north_row MY
-place_fixed [instance u_lane3] $east_column $south_row R180
+set front_bottom [expr {round(($core_bottom + ($core_top - $core_bottom - [height_of [instance u_front]]) / 2) / 0.192) * 0.192}]
 
-# Flops with the logic in front of them, back to the previous flops.
+# Partitions go exactly where the grids above say, off the site grid,
+# which their rows don't share.
+proc place_partition {name x y orient} {
+  set inst [instance $name]
+  $inst setOrient $orient
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus FIRM
+}
+place_partition u_front 17.28 $front_bottom R0
+place_partition u_lane0 $west_column $north_row R0
+place_partition u_lane1 $west_column $south_row MX
+place_partition u_lane2 $east_column $north_row MY
+place_partition u_lane3 $east_column $south_row R180
+
+# Flops with the logic in front of them, back to the previous flops. A
+# gate joins only if all its loads are already in, so that logic that the
+# flops share with other blocks (the reset's inverter fed the merge's
+# sequencer at the spine's west end) stays free: repair puts a buffer into
+# its driver's group, and such buffers were dragged into the box.
 proc with_fanin {flops} {
-  set cells $flops
   set seen [dict create]
   foreach inst $flops { dict set seen [$inst getName] 1 }
+  set cells $flops
   set pending [lmap inst $flops { $inst findITerm D }]
   while {[llength $pending]} {
-    set pending [lassign $pending iterm]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set cell [$driver getInst]
-      if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} continue
-      if {[$cell getGroup] ne "NULL"} continue
-      dict set seen [$cell getName] 1
-      lappend cells $cell
-      foreach input [$cell getITerms] {
-        if {[$input isInputSignal]} { lappend pending $input }
+    set deferred {}
+    set grown 0
+    foreach iterm $pending {
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} continue
+        if {[$cell getGroup] ne "NULL"} continue
+        set shared 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $seen [[$load getInst] getName]]} { set shared 1; break }
+        }
+        if {$shared || [llength [$net getBTerms]]} { lappend deferred $iterm; continue }
+        dict set seen [$cell getName] 1
+        lappend cells $cell
+        incr grown
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal]} { lappend deferred $input }
+        }
       }
     }
+    # a gate whose other loads join later is tried again, until none joins
+    set pending [expr {$grown ? $deferred : {}}]
   }
   return $cells
 }
@@ -136,19 +165,34 @@ set front_right [expr {17.28 + [width_of [instance u_front]]}]
 set front_top [expr {$front_bottom + [height_of [instance u_front]]}]
 remove_rows 17.28 $core_bottom $front_right $front_bottom
 
+# The lanes' pins leave their edges on M3 at ten a micron, and the spine's
+# first rows in front of them are taken out, so that the wires
+# can turn east and west there. With cells up to the edge, the only gcells
+# over capacity lay within 7 um of those pins.
+set pin_band 1.62
+foreach {name edge} {u_lane0 bottom u_lane1 top u_lane2 bottom u_lane3 top} {
+  set inst [instance $name]
+  set left 1e9
+  set right -1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set x [expr {[lindex [$iterm getAvgXY] 1] / double([[block] getDbUnitsPerMicron])}]
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+  }
+  set y [expr {$edge eq "bottom" ? $spine_top - $pin_band : $spine_bottom}]
+  remove_rows $left [expr {$y + 0.01}] $right [expr {$y + $pin_band - 0.01}]
+}
+
 # The page input's reset_sync gates s_axis_tready, so it stays in the west
 # strip just above the page ports. It keeps out of their rows, because
 # detailed placement keeps the port buffers out of a region.
 keep_in_box input_reset [instances_matching u_core_reset.*] $core_left 59.4 17.28 62.1
 
-# The core reset register drives the synchronous reset of every top
-# register and both partitions' rst_n pins. It stands in a small box at the
-# spine's centre, so that its tree reaches both ends of the spine within
-# half a cycle. Placed by the front end's pin, it was 290 um from the
-# output stage.
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-keep_in_box core_reset [instances_matching core_rst_n_q*] [expr {$east_column - 2}] [expr {$spine_middle - 2}] \
-  [expr {$east_column + 2}] [expr {$spine_middle + 2}]
+# The core reset register has a copy for each block that it resets, and
+# placement puts each copy by its block. As one register in a box at the
+# spine's centre, its tree wandered from one end of the spine to the other
+# and the register file's counters missed by 228 ps.
 
 # APB corner and register file
 # The bridge's APB-domain registers sit in the west half of the gap over
@@ -205,8 +249,8 @@ proc place_level_pins {} {
 # stage, so that it drives the whole M7 wire down to the second stage.
 # The inverter and its wire are marked dont_touch, because repair otherwise
 # strung four to ten buffers on each bit, some led round the front end, and
-# 2,700 of them crowded the spine. A cell that would cover a tap moves east
-# past it. All three are fixed on the row grid.
+# 2,700 of them crowded the spine. A cell that would cover a tap or an M3
+# supply strap moves east past it. All three are fixed on the row grid.
 proc place_level_registers {} {
   global west_column spine_top
   lassign [core_edges] core_left core_bottom core_right core_top
@@ -221,6 +265,18 @@ proc place_level_registers {} {
     if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # the top's M3 supply straps cross every row
+  set straps {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M3"} {
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
   }
 
   set stages [dict create north {} south {} middle {}]
@@ -254,9 +310,23 @@ proc place_level_registers {} {
       if {[dict exists $next $row]} { set left [expr {max($left, [dict get $next $row])}] }
       set left [expr {int(ceil($left / double($site))) * $site}]
       set width [[$cell getMaster] getWidth]
-      foreach span [expr {[dict exists $taps $bottom] ? [dict get $taps $bottom] : {}}] {
-        lassign $span tap_left tap_right
-        if {$left < $tap_right && $tap_left < $left + $width} { set left $tap_right }
+      set blocked {}
+      foreach strap $straps {
+        lassign $strap strap_left strap_right strap_bottom strap_top
+        if {$strap_bottom >= $bottom + [[$cell getMaster] getHeight] || $strap_top <= $bottom} continue
+        lappend blocked [list $strap_left $strap_right]
+      }
+      if {[dict exists $taps $bottom]} { lappend blocked {*}[dict get $taps $bottom] }
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span $blocked {
+          lassign $span block_left block_right
+          if {$left < $block_right && $block_left < $left + $width} {
+            set left [expr {int(ceil($block_right / double($site))) * $site}]
+            set moved 1
+          }
+        }
       }
       $cell setOrient [dict get $orient $bottom]
       $cell setLocation $left $bottom

@@ -4,10 +4,11 @@ set partitions {dde_lane dde_front}
 set min_layer M2
 set max_layer M7
 # At 0.7 the output FIFO crossed twice the spine's horizontal tracks at
-# its west edge, and at 0.55 the scan still filled the centre cut. The top
-# fills only a quarter of its rows. The floorplan sizes its boxes at this
-# density too.
-set placement_density 0.45
+# its west edge, at 0.55 the scan still filled the centre cut, and at 0.45
+# the scan's adders stood packed in front of lane 1's pins. The top fills
+# only a fifth of its rows. The floorplan sizes its boxes at this density
+# too.
+set placement_density 0.35
 set scan_ports {
   core_clk {{scan_in[10] scan_out[10]} {scan_in[11] scan_out[11]} {scan_in[12] scan_out[12]}
             {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
@@ -15,3 +16,8 @@ set scan_ports {
 }
 set macro_halo 1.08
 set scan_edge bottom
+# Global-route reserve: the stock quarter on M2 and M3, which carry the pin
+# access, and a tenth above, where the spine's east-west traffic runs. At a
+# quarter everywhere 96 tracks stayed over, in single gcell columns of the
+# spine in front of lane 1's pins.
+set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
