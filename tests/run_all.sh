@@ -37,6 +37,7 @@ step cases python3 -m model.check_cases
 step unit_lane bash tests/unit/run_lane.sh --variants
 step unit_front sh tests/unit/run_front.sh
 step unit_top bash tests/unit/run_top.sh
+step xcheck bash tests/run_xcheck.sh
 step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench -j 8
 step flow_lane make ci-flow
