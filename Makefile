@@ -19,6 +19,7 @@ GLOBAL_PLACE_LIB := $(STEP_LIB) flow/lib/run_global_place.tcl flow/lib/scan.tcl 
 PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl
 CLOCK_LIB := $(STEP_LIB) flow/lib/run_clock.tcl flow/lib/clock.tcl flow/lib/dont_use.tcl
 ROUTE_LIB := $(STEP_LIB) flow/lib/run_route.tcl flow/lib/dont_use.tcl
+ECO_LIB := $(STEP_LIB) flow/lib/run_eco.tcl flow/lib/dont_use.tcl
 FINAL_LIB := $(STEP_LIB) flow/lib/run_final.tcl flow/lib/clock.tcl scripts/stream_gds.py
 VIEWS_LIB := $(STEP_LIB) flow/lib/run_views.tcl
 
@@ -31,7 +32,7 @@ SDC_scheat_dde := constraints/scheat_dde_func.sdc constraints/scheat_dde_shift.s
 BLACKBOXES_scheat_dde := $(PARTITIONS)
 VIEWS_scheat_dde := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_slow.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
 
-.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) $(foreach l,$(BACKEND_LEVELS),route-$(l) final-$(l)) $(foreach l,$(LEVELS),global-route-$(l))
+.PHONY: all place-all synth-all clean-build ci-flow lane-rates $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) global-place-$(l) place-$(l) clock-$(l) views-$(l) early-$(l)) $(foreach l,$(BACKEND_LEVELS),route-$(l) eco-$(l) final-$(l)) $(foreach l,$(LEVELS),global-route-$(l))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -95,7 +96,8 @@ early-$(1): $(BUILD)/$(1)/place.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Back end: route, then the final database, DEF, netlist and GDS
+# Back end: route, the timing ECO, then the final database, DEF, netlist
+# and GDS
 define backend_rules
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/clock.done FORCE
 	$$(call checksum,$(BUILD)/$(1)/clock.odb $$(SDC_$(1)) $$(ROUTE_LIB) flow/$(1)/setup.tcl)
@@ -104,8 +106,15 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
 	$$(call layout,$(1),flow/lib/run_route.tcl,$(BUILD)/$(1)/route.log)
 	sha256sum $(BUILD)/$(1)/route.odb > $$@
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/route.odb $$(SDC_$(1)) $$(FINAL_LIB) flow/$(1)/setup.tcl)
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/route.odb $$(SDC_$(1)) $$(ECO_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
+	$$(call layout,$(1),flow/lib/run_eco.tcl,$(BUILD)/$(1)/eco.log)
+	sha256sum $(BUILD)/$(1)/eco.odb > $$@
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.done FORCE
+	$$(call checksum,$(BUILD)/$(1)/eco.odb $$(SDC_$(1)) $$(FINAL_LIB) flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	$$(call layout,$(1),flow/lib/run_final.tcl,$(BUILD)/$(1)/final.log)
@@ -115,13 +124,15 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	sha256sum $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds > $$@
 
 route-$(1): $(BUILD)/$(1)/route.done
+eco-$(1): $(BUILD)/$(1)/eco.done
 final-$(1): $(BUILD)/$(1)/final.done
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
 
-# Partition views
-# Abstract LEF from the routed partition, and one Liberty model per corner,
-# each written in a session with only that corner loaded.
+# Views
+# Abstract LEF from the routed level, and one Liberty model and SPEF per
+# corner, each written in a session with only that corner loaded. The
+# partitions' views feed the top; the top's are hand-off views.
 define view_rules
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final.done FORCE
 	$$(call checksum,$(BUILD)/$(1)/final/$(1).odb $$(SDC_$(1)) $$(VIEWS_LIB) flow/$(1)/setup.tcl)
@@ -134,7 +145,7 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/vie
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # global route of a placed level, for congestion and overflow
 define global_route_rules
@@ -148,6 +159,35 @@ $(BUILD)/$(1)/global_route.done: $(BUILD)/$(1)/global_route.sum
 global-route-$(1): $(BUILD)/$(1)/global_route.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call global_route_rules,$(level))))
+
+# Sign-off
+# Each level's whole sign-off run on its final layout, the partitions
+# before the top, whose levels check reads their verdicts.
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
+signoff-dde_lane: $(BUILD)/dde_lane/final.done $(BUILD)/dde_lane/views/dde_lane.lef
+signoff-dde_front: $(BUILD)/dde_front/final.done $(BUILD)/dde_front/views/dde_front.lef
+signoff-scheat_dde: signoff-dde_lane signoff-dde_front $(BUILD)/scheat_dde/final.done
+$(foreach l,$(LEVELS),signoff-$(l)):
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out $(BUILD)/$(patsubst signoff-%,%,$@)/signoff -j $(SIGNOFF_JOBS)
+
+signoff: $(foreach l,$(LEVELS),signoff-$(l))
+
+# Hand-off views of every level: GDS, abstract LEF, Liberty, netlist and
+# SPEF for each corner, and the SDC of each mode
+HANDOFF := $(BUILD)/handoff
+CORNER_NAMES := slow typical fast
+.PHONY: handoff $(foreach l,$(LEVELS),handoff-$(l))
+define handoff_rules
+handoff-$(1): $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views/$(1).lef
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
+	$$(foreach c,$(CORNER_NAMES),cp $(BUILD)/$(1)/views/$(1)_$$(c).lib $(BUILD)/$(1)/views/$(1)_$$(c).spef $(HANDOFF)/$(1)/ &&) true
+	cp $$(SDC_$(1)) $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+handoff: $(foreach l,$(LEVELS),handoff-$(l))
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))

@@ -3,7 +3,7 @@ set corners {slow fast}
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 
