@@ -323,7 +323,10 @@ one more transfer after the pin falls. So each port handshake is ANDed with a
 output lie on opposite edges, and each has its own core synchronizer next to
 its pins. ``s_axis_tready`` and ``s_axis_tvalid`` into the front end are gated
 by the core ``reset_sync`` (``u_core_reset``) in the west strip, which also
-feeds the rest of the core through one more register. ``m_axis_tvalid`` and the
+feeds the rest of the core through one more register. That register has a copy
+for each block it resets (the front end, each lane, the scan, the merge, the
+bridge's core side and the register file), so that each copy stands by its
+block's registers. ``m_axis_tvalid`` and the
 ready into the merge are gated by ``u_output_reset`` by the east edge, and
 ``apb_pready`` by the APB ``reset_sync``. The top also gates ``s_axis_tvalid``
 into the front end, and ``s_axis_tready`` at the port, with ``CTRL.enable``.
@@ -664,10 +667,16 @@ acknowledge), two lane columns of 138.24 um, the east output strip (17.28 um)
 and the margin give 387.1 um. Plain channels are at most 12 um wide. The lanes'
 width is set by their macro row, so the ratio is 1.69 rather than 1.6.
 
-This outline is the present one and is not frozen. The global route of the top
-still overflows where the spine meets the east output strip (run record
-*Top-level global route*), and the top's floorplan is being reworked for it.
-The outline is fixed at RTL freeze.
+The first layouts changed these sizes. The spine grew to 57.78 um, because the
+router's guides counted about 1,860 nets across the centre, and the die is now
+387.072 x 253.26 um (98,032 um2, 1.53 times as wide as tall, run record *Top
+to a clean route*). The east lane column is mirrored about y, and a mirrored
+lane's pins must still stand on the top's routing tracks. The lane's pins are
+therefore on M3 alone, the west column starts on a multiple of 0.036 um, and the
+east column ends 0.018 um past one, 0.198 um east of the west column. The front
+end's pins are on M4 and M6, so it stands on a multiple of 0.192 um, where
+those two track grids meet. In front of the lanes' pins the spine's first six
+rows are left empty, so that the wires leaving the pins can turn there.
 
 The pass-through runs on M7 over the west lane column, away from the centre. Its
 first stage is in the north strip and its second in the south strip, so the 513
@@ -693,9 +702,13 @@ only.
 Power grid
 ----------
 
-Every level has M1 and M2 rails under the standard-cell rows and M5 and M6
-straps. The top adds M8 and M9 over the whole die, fed from bump points on a
-40 um grid, and reaches the partitions' M6 straps through via stacks across M7.
+Every level has M1 and M2 rails under the standard-cell rows and M6 straps. The
+partitions strap their rails with M5 every 5.4 um. The top uses M3 straps every
+10.8 um instead, joined to M6 by single-row via stacks where they cross, since
+the M5 straps' via stacks at every row took the M4 tracks of exactly the gcells
+in which the spine's east-west wires overflowed. The top adds M8 and M9 over the
+whole die, fed from bump points on a 40 um grid, and reaches the partitions' M6
+straps through via stacks across M7.
 The 3% static drop limit is shared out between the levels, whose drops add: 2%
 for the top and 1% for each partition. For IR analysis each single-port macro
 draws 4 mW and each ``rf_64x64`` 1.5 mW, so the macros draw 16 mW in the front
