@@ -35,15 +35,15 @@ dde_lane,bench_values_per_cycle_headers_w32,3.9942
 dde_lane,bench_values_per_cycle_w32,4.0015
 dde_lane,bench_values_per_cycle_w64,4.0013
 dde_lane,bench_values_per_cycle_wide,4.0029
-dde_lane,cell_area_um2,3908.46
+dde_lane,cell_area_um2,3912.6
 dde_lane,core_area_um2,12124.7
 dde_lane,die_area_um2,12615.8
 dde_lane,excepted_endpoints,0
 dde_lane,exceptions,1
-dde_lane,hold_slack_ns,0.012547
+dde_lane,hold_slack_ns,0.012304
 dde_lane,period_ns,0.9091
-dde_lane,power_mw,58.0219
-dde_lane,setup_slack_ns,0.064966
+dde_lane,power_mw,58.0449
+dde_lane,setup_slack_ns,0.062541
 dde_lane,synth_cells,19697
 dde_lane,timed_endpoints,26454
-dde_lane,wire_length_um,175765
+dde_lane,wire_length_um,181065
