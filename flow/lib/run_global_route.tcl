@@ -9,7 +9,7 @@ foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 100 {*}$global_route_args -allow_congestion -verbose \
   -congestion_report_file $build/congestion.rpt \
   -guide_file $build/global_route.guide
 

@@ -10,7 +10,36 @@ estimate_parasitics -placement
 
 # Every switching port gets its own buffer.
 buffer_ports -inputs -outputs
+
+# Nets that the SDC holds constant by case analysis get no slew repair
+# under it, yet sign-off holds them to the slew limits: the top's test_mode
+# inverter drove three far reset synchronizers at 1.4 ns. Repair sees those
+# ports free, and then the SDC is read again.
+# Their buffers and inverters are then kept, since timing repair would
+# take them out again as off every timed path.
+# The wires are estimated again, since a constant net gets none.
+if {[llength $case_free_ports]} {
+  unset_case_analysis [get_ports $case_free_ports]
+  estimate_parasitics -placement
+}
 repair_design
+set block [ord::get_db_block]
+foreach port $case_free_ports {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+}
+read_constraints constraints/${level}_func.sdc
 repair_timing -setup -setup_margin 30
 settle_regions
 detailed_placement

@@ -16,7 +16,7 @@ foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 with_output_to_variable text {
-  global_route -congestion_iterations 100 -verbose \
+  global_route -congestion_iterations 100 {*}$global_route_args -verbose \
     -congestion_report_file $build/route_congestion.rpt \
     -guide_file $build/route.guide
 }

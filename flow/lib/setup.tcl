@@ -16,6 +16,8 @@ set placement_density 0.60
 set scan_chains 2
 set setup_margin 30
 set hold_margin 10
+set case_free_ports {}
+set global_route_args {}
 set dense_strap_macros {}
 set dense_strap_width 0.12
 set core_strap_offset 0.3

@@ -21,3 +21,9 @@ set scan_edge bottom
 # quarter everywhere 96 tracks stayed over, in single gcell columns of the
 # spine in front of lane 1's pins.
 set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
+# held by case analysis in both modes, but repaired for slew
+set case_free_ports {test_mode}
+# The global route takes no net as timing-critical. With the stock tenth
+# kept straight, one track stayed over in front of lane 1's pins in about
+# half the runs, wherever the last repair had moved a cell.
+set global_route_args {-critical_nets_percentage 0}
