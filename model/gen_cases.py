@@ -457,6 +457,28 @@ def case_w64(rng):
     return pages
 
 
+def case_w64_input(rng):
+    # INT64 at width 64 is the one case where the input bus, not the lanes,
+    # sets the pace, so every input cycle lost in the front end shows
+    return [good_page(rng, True, 24 * 128 + 1, fixed_width(64)) for _ in range(2)]
+
+
+def case_six_blocks(rng):
+    # Six blocks fill every lane's total and base credits, so a page is held
+    # whole in the lanes while the output is stalled
+    pages = []
+    for index in range(4):
+        int64 = index % 2 == 1
+        pages.append(good_page(rng, int64, 6 * 128 + 1, uniform_widths(rng, 0, 64 if int64 else 32)))
+    return pages
+
+
+def case_flat_blocks(rng):
+    # A sequential-ID column: every delta is 1, so no block carries data, and
+    # the page's block headers alone are longer than the 16 KB staging window
+    return [good_page(rng, False, 3400 * 128 + 1, fixed_width(0), min_of=lambda block: 1)]
+
+
 def case_trailers(rng):
     pages = []
     for _ in range(60):
@@ -483,6 +505,9 @@ CASES = {
     "header_end": (case_header_end, 111),
     "trailers": (case_trailers, 112),
     "w64": (case_w64, 113),
+    "w64_input": (case_w64_input, 114),
+    "six_blocks": (case_six_blocks, 115),
+    "flat_blocks": (case_flat_blocks, 116),
 }
 
 

@@ -823,10 +823,13 @@ module scheat_dde_tb;
   task automatic test_wide();
     int first;
     int last;
+    int input_first;
+    int input_end;
     real rate;
     real limit;
 
     load_case("wide", first, last);
+    load_case("w64_input", input_first, input_end);
     reset_both(100.0);
     stream(first, last, 0);
     wait_done(2000);
@@ -841,6 +844,19 @@ module scheat_dde_tb;
       limit = 4.0 * LANE_RATE;
     if (rate < 0.98 * limit)
       fail($sformatf("rate %0.4f at widths 33 to 64 is more than 2%% below its limit %0.4f", rate, limit));
+
+    // INT64 at width 64, where the input bus sets the pace
+    stream(input_first, input_end, 0);
+    wait_done(2000);
+    rate = alone_rate(input_first, input_end);
+    limit = bus_rate(input_first, input_end);
+    $display("FIGURE values_per_cycle_w64_input %0.4f", rate);
+    $display("w64_input: limit %0.4f, %s", limit, spans(input_first, input_end));
+    if (limit > 4.0 * LANE_RATE)
+      fail($sformatf("case w64_input allows %0.4f values a cycle, so the lanes and not the input set its pace",
+                     limit));
+    if (rate < 0.98 * limit)
+      fail($sformatf("rate %0.4f at width 64 is more than 2%% below the input bus's %0.4f", rate, limit));
   endtask
 
   task automatic test_headers();
@@ -977,6 +993,8 @@ module scheat_dde_tb;
     int multi_end;
     int short_first;
     int short_end;
+    int six_first;
+    int six_end;
     int page;
     int restart;
     int released;
@@ -991,6 +1009,7 @@ module scheat_dde_tb;
 
     load_case("multi", multi_first, multi_end);
     load_case("short32", short_first, short_end);
+    load_case("six_blocks", six_first, six_end);
     reset_both(100.0);
 
     // core reset alone, mid-page
@@ -1115,6 +1134,31 @@ module scheat_dde_tb;
       $display("core reset with case multi page %0d held after %0d beats: pages %0d to %0d decoded after it",
                page - multi_first, released, restart - multi_first, multi_end - multi_first - 1);
     end
+
+    // A six-block page fits whole in the lanes behind a held output, with
+    // five miniblocks queued in each lane's fixup. In turn, the output is
+    // released, so that every queue drains from five to empty with no input
+    // behind it, and the core is reset with the queues full. A queue count
+    // that kept its value through a reset would be five further off after
+    // each reset and would stop its lane at some depth on the way down.
+    // Eight releases take any such offset through every depth from five
+    // to one.
+    for (int round = 0; round < 16; round++) begin
+      page = six_first + (round / 2) % (six_end - six_first);
+      snk_mode = READY_HOLD;
+      stream(page, page + 1, 0);
+      wait_input(in_page_start[page + 1], 5000);
+      core_cycles(400);
+      if (round % 2 == 0) begin
+        snk_mode = READY_ALWAYS;
+        wait_done(2000);
+      end else begin
+        core_reset_in_traffic(page, page, RESET_MIN_NS, 1'b0);
+        snk_mode = READY_ALWAYS;
+        #(CORE_SETTLE_NS);
+      end
+    end
+    $display("case six_blocks held whole in the lanes: released 8 times and reset 8 times");
   endtask
 
   task automatic test_apb_reset();
@@ -1575,9 +1619,10 @@ module scheat_dde_tb;
     if (rate < 0.98 * limit)
       fail($sformatf("rate %0.4f at width 64 is more than 2%% below its limit %0.4f", rate, limit));
 
-    // At widths near 64 the lanes run out of word credits before descriptor
-    // credits, so the window fills behind the mover. The output trickles out
-    // until the last beat is in, and the mover then reads the whole backlog
+    // At widths near 64 the lanes' buffers come nearest to full, because the
+    // mover sends the words of two blocks ahead of each lane's descriptors.
+    // The input stops once the mover's queues are full, the output trickles
+    // out until the last beat is in, and the mover then reads what is left
     // with the write pointer standing still.
     for (int round = 0; round < 2; round++) begin
       snk_mode = READY_HOLD;
@@ -1661,6 +1706,8 @@ module scheat_dde_tb;
     int partial_end;
     int header_first;
     int header_end;
+    int flat_first;
+    int flat_end;
 
     load_case("partial", partial_first, partial_end);
     load_case("header_end", header_first, header_end);
@@ -1690,6 +1737,11 @@ module scheat_dde_tb;
     wait_done(5000);
     snk_mode = READY_ALWAYS;
     expect_errors(errors_of(partial_first, header_end) + errors_of(header_first, header_end), 32'h6);
+
+    // a page of blocks with no data, whose headers alone overrun the window
+    load_case("flat_blocks", flat_first, flat_end);
+    stream(flat_first, flat_end, 0);
+    wait_done(2000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1706,7 +1758,7 @@ module scheat_dde_tb;
     snk_state = 32'h5EED_0BAD ^ (seed * 32'hC2B2_AE35);
     nbr_state = 32'h2545_F491 ^ (seed * 32'h27D4_EB2F);
 
-    watchdog_ns = test_name == "backlog" ? 400_000 : 100_000;
+    watchdog_ns = test_name inside {"backlog", "edges"} ? 400_000 : 100_000;
     fork
       begin
         #(watchdog_ns * 1.0);
