@@ -248,9 +248,12 @@ module front_mover
 
   assign desc_entry = {d_kind, d_int64, d_value, desc_aux};
 
-  // read entry: end marker, nothing to read, first word, last word
+  // read entry: end marker, nothing to read, first word, last word. A block
+  // with no data pushes one too, with nothing to read, so that the window
+  // words of its header are freed: a page of such blocks longer than the
+  // window stalled the input for good.
   assign read_entry = {d_kind == KIND_END,
-                       d1_shared && d_touched == 6'd1,
+                       !d_data || (d1_shared && d_touched == 6'd1),
                        d_start[14:5] + {9'd0, d1_shared},
                        d_last};
 
@@ -267,7 +270,7 @@ module front_mover
 
   assign d1_advance = d1_valid && !desc_full && !read_full && !word_full;
   assign desc_push = d1_advance;
-  assign read_push = d1_advance && (d_data || d_kind == KIND_END);
+  assign read_push = d1_advance && d_kind != KIND_START;
   assign word_push = d1_advance && d_data;
 
   // window reader
