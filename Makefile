@@ -13,7 +13,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # Flow scripts that each layout step reads
-STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/regions.tcl
+STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 FLOORPLAN_LIB := $(STEP_LIB) flow/lib/run_floorplan.tcl flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl
 GLOBAL_PLACE_LIB := $(STEP_LIB) flow/lib/run_global_place.tcl flow/lib/scan.tcl flow/lib/dont_use.tcl
 PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl

@@ -33,7 +33,6 @@ insertion_delay $build/clock_latency.txt
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-settle_regions
 detailed_placement
 check_placement -verbose
 

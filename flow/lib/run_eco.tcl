@@ -64,7 +64,6 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
       lappend locked $inst
     }
   }
-  settle_regions
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 

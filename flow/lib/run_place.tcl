@@ -2,6 +2,13 @@
 source flow/lib/setup.tcl
 
 read_db $build/global_place.odb
+
+# The floorplan's boxes guide global placement only. Kept longer, they
+# drag repair buffers after their drivers and keep the tree builder's
+# buffers out: the output FIFO's clocks came up to 70 ps late.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 read_constraints constraints/${level}_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -23,7 +30,6 @@ if {[llength $case_free_ports]} {
   estimate_parasitics -placement
 }
 repair_design
-set block [ord::get_db_block]
 foreach port $case_free_ports {
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending]} {
@@ -41,7 +47,6 @@ foreach port $case_free_ports {
 }
 read_constraints constraints/${level}_func.sdc
 repair_timing -setup -setup_margin 30
-settle_regions
 detailed_placement
 check_placement -verbose
 

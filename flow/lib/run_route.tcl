@@ -28,7 +28,6 @@ if {$overflow} { error "global route overflow: $overflow" }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-settle_regions
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -55,7 +54,6 @@ read_constraints constraints/${level}_func.sdc
 read_spef $build/route.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-settle_regions
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -verbose 1

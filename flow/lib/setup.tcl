@@ -64,4 +64,3 @@ foreach view $corners {
 
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
-source flow/lib/regions.tcl

@@ -40,7 +40,7 @@ source $platform/openRoad/make_tracks.tcl
 # lanes' abstracts, 0.018 um apart, broke the spacing rules on M4 to M6. The front end is 23.76 um shorter than the
 # core and stands near its middle, on a multiple of 0.192 um, where the M4
 # and M6 track grids meet, since its pins are on those layers. That puts
-# its lane-bus pins (97 to 130 um up its east edge) inside the spine.
+# its lane-bus pins (101 to 134 um up its east edge) inside the spine.
 set west_column 92.304
 set east_column [expr {$west_column + 138.24 + 0.198}]
 set south_row 6.48
@@ -49,7 +49,11 @@ set spine_bottom [expr {$south_row + $lane_height}]
 set spine_top [expr {$spine_bottom + 57.78}]
 set north_row $spine_top
 lassign [core_edges] core_left core_bottom core_right core_top
-set front_bottom [expr {round(($core_bottom + ($core_top - $core_bottom - [height_of [instance u_front]]) / 2) / 0.192) * 0.192}]
+# 17.28 um is the nearest point above the middle on both that grid and the
+# row grid, so its halo ends on a row edge: rows that the halo cut part way
+# up were dropped whole, and the timer's placement check fails on a row
+# missing across the die.
+set front_bottom 17.28
 
 # Partitions go exactly where the grids above say, off the site grid,
 # which their rows don't share.
@@ -153,17 +157,13 @@ proc remove_rows {x1 y1 x2 y2} {
   }
 }
 
-# The east strip above and below the spine has no rows. It is there to
-# keep the outline nearer 1.6, and cells in it would pull the result bits
-# along the strip again. Nor has the gap under the front end, which only
-# the channel reaches, since the front end is closed to every horizontal
-# layer. The gap over it holds the APB side, under the APB pins.
-set strip_left [expr {$east_column + 138.24}]
-remove_rows $strip_left $core_bottom $core_right $spine_bottom
-remove_rows $strip_left $spine_top $core_right $core_top
+# The strips keep their rows, 16.2 um under the front end and 17 um east
+# of the lanes, so that neither is a plain channel over the 12 um limit.
+# With the output stage boxed in the spine, no result bit runs along the
+# east strip (+16.9 ps against +5.4 ps with it empty). The gap over the
+# front end holds the APB side, under the APB pins.
 set front_right [expr {17.28 + [width_of [instance u_front]]}]
 set front_top [expr {$front_bottom + [height_of [instance u_front]]}]
-remove_rows 17.28 $core_bottom $front_right $front_bottom
 
 # The lanes' pins leave their edges on M3 at ten a micron, and the spine's
 # first rows in front of them are taken out, so that the wires
