@@ -38,6 +38,9 @@ PARTITION_ORIENT = {"u_front": "N", "u_lane0": "N", "u_lane1": "FS", "u_lane2": 
 # A macro's pins lie on its west edge in N; the orientation moves that edge.
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 PIN_CHANNEL_UM = 14.0
+PLAIN_CHANNEL_UM = 12.0
+SLVT_LIMIT = 0.25
+SLVT_AIM = 0.10
 
 
 class Design:
@@ -310,6 +313,58 @@ def check_scan(design, level, faults):
         faults.append("scan_en drives the scan flops without a buffer tree")
 
 
+def check_channels(design, faults):
+    """Every gap between two blocks, or a block and the core's edge, that holds no row is a plain channel."""
+    rows = design.rows
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    blocks = [design.outline(name) for name, c in design.components.items()
+              if c["x"] is not None and design.classes.get(c["master"]) in ("BLOCK", "RING")]
+
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    def plain(box):
+        return box[2] - box[0] > 1e-6 and box[3] - box[1] > 1e-6 and not any(overlaps(box, row) for row in rows) \
+            and not any(overlaps(box, other) for other in blocks)
+
+    gaps = []
+    for block in blocks:
+        # east and north of each block, up to the next block or the core's edge
+        east = min([o[0] for o in blocks if o[0] >= block[2] - 1e-6 and o[1] < block[3] and block[1] < o[3]] + [core[2]])
+        north = min([o[1] for o in blocks if o[1] >= block[3] - 1e-6 and o[0] < block[2] and block[0] < o[2]] + [core[3]])
+        west = max([o[2] for o in blocks if o[2] <= block[0] + 1e-6 and o[1] < block[3] and block[1] < o[3]] + [core[0]])
+        south = max([o[3] for o in blocks if o[3] <= block[1] + 1e-6 and o[0] < block[2] and block[0] < o[2]] + [core[1]])
+        gaps.append(("east", (block[2], block[1], east, block[3])))
+        gaps.append(("north", (block[0], block[3], block[2], north)))
+        gaps.append(("west", (west, block[1], block[0], block[3])))
+        gaps.append(("south", (block[0], south, block[2], block[1])))
+    widest = 0.0
+    for side, box in gaps:
+        if not plain(box):
+            continue
+        width = box[2] - box[0] if side in ("east", "west") else box[3] - box[1]
+        widest = max(widest, width)
+        if width > PLAIN_CHANNEL_UM + 1e-6:
+            faults.append(f"plain channel {width:.2f} um wide at ({box[0]:.1f}, {box[1]:.1f}), over {PLAIN_CHANNEL_UM} um")
+    print(f"channels: {len(blocks)} blocks, widest plain channel {widest:.2f} um")
+
+
+def check_threshold_share(design, faults):
+    cells = slvt = 0
+    for component in design.components.values():
+        master = component["master"]
+        if design.classes.get(master) != "CORE" or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        cells += 1
+        slvt += master.endswith("_SL")
+    share = slvt / cells if cells else 1.0
+    print(f"SLVT: {slvt} of {cells} cells, {share:.1%} (at most {SLVT_LIMIT:.0%}, aim under {SLVT_AIM:.0%})")
+    if not cells:
+        faults.append("no standard cells to count")
+    elif share > SLVT_LIMIT:
+        faults.append(f"SLVT share {share:.1%} over {SLVT_LIMIT:.0%}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(SIGNAL_LAYER))
@@ -329,6 +384,8 @@ def main():
     check_utilization(design, arguments.level, faults)
     macros = check_keepouts(design, halo, faults)
     check_orientation(design, arguments.level, macros, faults)
+    check_channels(design, faults)
+    check_threshold_share(design, faults)
     check_pins(design, arguments.level, faults)
     check_layers(design, arguments.level, faults)
     check_scan(design, arguments.level, faults)

@@ -16,6 +16,15 @@ PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platfo
 EMPTY_ALLOWED = re.compile(r"fake.*")
 
 
+def die_area(path):
+    """The DEF's die in um."""
+    with open(path) as text:
+        head = text.read(200000)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+    corners = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", head).groups()
+    return [float(value) / units for value in corners]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -33,7 +42,10 @@ def main():
     lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
     lefs += sorted(PLATFORM.glob("lef/fake*.lef"))
-    options.lefdef_config.lef_files = [str(path) for path in lefs] + args.lef
+    # A relative LEF path counts from the DEF's folder too, and a macro that
+    # is not found becomes an empty cell of no size, which the reader then
+    # mirrors about its origin.
+    options.lefdef_config.lef_files = [str(path) for path in lefs] + [str(pathlib.Path(path).resolve()) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -67,8 +79,24 @@ def main():
         elif cell.name != args.top and cell.parent_cells() == 0:
             print(f"orphan cell {cell.name}")
             faults += 1
+    # every macro and block stands inside the die, and none overlaps another
+    die = die_area(args.def_file)
+    boxes = []
+    for instance in merged.cell(args.top).each_inst():
+        box = instance.dbbox()
+        if not instance.cell.name.startswith(("dde_", "fake")):
+            continue
+        if not (die[0] - 1e-3 <= box.left and box.right <= die[2] + 1e-3 and die[1] - 1e-3 <= box.bottom and box.top <= die[3] + 1e-3):
+            print(f"{instance.cell.name} at {instance.trans} reaches out of the die")
+            faults += 1
+        for name, other in boxes:
+            overlap = box & other
+            if not overlap.empty() and overlap.width() > 1e-3 and overlap.height() > 1e-3:
+                print(f"{instance.cell.name} at {instance.trans} overlaps {name}")
+                faults += 1
+        boxes.append((instance.cell.name, box))
     if faults:
-        sys.exit(f"{faults} cells without layout")
+        sys.exit(f"{faults} cells without layout or out of place")
 
     # without timestamps the same layout streams to the same file
     options = db.SaveLayoutOptions()
