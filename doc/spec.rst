@@ -489,9 +489,12 @@ Page and first-value queues
 
 Lane buffer
     64 entries, the depth of one ``rf_64x64``. A miniblock of width 64 takes up
-    to 9 entries, and the descriptor credits allow four queued miniblocks and
-    one being unpacked, 45 entries in all, so at full rate the word credits
-    never stop the mover before the descriptor credits do.
+    to 9 entries. The buffer holds the words of the miniblock being unpacked,
+    of the four whose descriptors the lane holds, and of at most two more
+    blocks, because the mover pushes a block's words together with its
+    descriptor and its descriptor queue has two places. That is seven
+    miniblocks, at most 63 entries, so the word credits never run out before
+    the descriptor credits do (the lowest credit seen in any run is 7).
 
 Descriptors
     Four a lane. The credit round trip is about five cycles (lane credit
@@ -506,11 +509,14 @@ Result buffer
     more than seven slots are ever in use and the buffer cannot overflow.
 
 Write buffer
-    Six credited entries. At a rate of 1 a word takes four cycles, so even two
-    drains back to back leave about two words waiting, and a longer run of
-    drain reads stalls the unpacker through its credits. No bench run has
-    driven the credits below 2 of 6, so the stall path is not exercised, and
-    a mutant in it survives. This is a known limit of the verification.
+    Six credited entries. At a rate of 1 a word takes four cycles to cut and
+    five more stages to complete, so with no reads at most three credits are
+    out. Reads come from the fixup alone, at most four a miniblock, and the
+    merge grants a full miniblock only when its output FIFO has four places,
+    so grants come at least eight cycles apart and a lane reads in at most
+    four of every eight cycles while it makes one word every four. The
+    credits therefore never run out at a rate of 1 (the lowest seen is 2 of
+    6), the stall path is unreachable, and a mutant in it survives.
 
 Clocks, resets and modes
 ------------------------
