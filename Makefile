@@ -171,7 +171,21 @@ signoff-scheat_dde: signoff-dde_lane signoff-dde_front $(BUILD)/scheat_dde/final
 $(foreach l,$(LEVELS),signoff-$(l)):
 	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out $(BUILD)/$(patsubst signoff-%,%,$@)/signoff -j $(SIGNOFF_JOBS)
 
+# The project's own checks: floorplan and scan targets, clock slew and the
+# partition boundaries' skew, flat timing on the sign-off runs' netlists and
+# parasitics, and the four-state reset check
+.PHONY: checks
+checks:
+	$(PYTHON) scripts/check_floorplan.py dde_lane $(BUILD)/dde_lane/place.def
+	$(PYTHON) scripts/check_floorplan.py dde_front $(BUILD)/dde_front/place.def
+	$(PYTHON) scripts/check_floorplan.py scheat_dde $(BUILD)/scheat_dde/place.def \
+	  --lef $(BUILD)/dde_lane/views/dde_lane.lef --lef $(BUILD)/dde_front/views/dde_front.lef
+	CPUS=$(CPUS) $(PYTHON) scripts/clock_checks.py --threads $(THREADS) --build $(BUILD)
+	CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --cpus $(CPUS) --threads $(THREADS)
+	bash tests/run_xcheck.sh
+
 signoff: $(foreach l,$(LEVELS),signoff-$(l))
+	$(MAKE) checks
 
 # Hand-off views of every level: GDS, abstract LEF, Liberty, netlist and
 # SPEF for each corner, and the SDC of each mode
