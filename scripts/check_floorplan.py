@@ -250,7 +250,8 @@ def check_scan(design, level, faults):
                 port_net[pin.replace("\\", "")] = net
     flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
 
-    # Scan data may pass buffers and inverters that repair put in.
+    # Scan data may pass buffers and inverters that repair put in, clock
+    # inverters among them.
     def reach(net):
         found, ends, frontier, seen = [], False, [net], set()
         while frontier:
@@ -263,7 +264,7 @@ def check_scan(design, level, faults):
             for instance, pin, master in loads.get(current, []):
                 if pin == "SI" and master.startswith("SDFH"):
                     found.append(instance)
-                elif pin == "A" and master.startswith(("BUF", "INV")) and (instance, "Y") in drivers:
+                elif pin == "A" and master.startswith(("BUF", "INV", "CKINV")) and (instance, "Y") in drivers:
                     frontier.append(drivers[(instance, "Y")])
         return found, ends
 
@@ -300,14 +301,14 @@ def check_scan(design, level, faults):
         for instance, pin, master in loads.get(net, []):
             if pin == "SE":
                 (inverted if flipped else fed).add(instance)
-            elif pin == "A" and master.startswith(("BUF", "INV")) and (instance, "Y") in drivers:
+            elif pin == "A" and master.startswith(("BUF", "INV", "CKINV")) and (instance, "Y") in drivers:
                 frontier.append((drivers[(instance, "Y")], flipped != master.startswith("INV")))
     if inverted:
         faults.append(f"{len(inverted)} scan flops get scan_en inverted, such as {sorted(inverted)[0]}")
     unfed = flops - fed
     if unfed:
         faults.append(f"{len(unfed)} scan flops without scan_en on SE, such as {sorted(unfed)[0]}")
-    buffered = any(m.startswith(("BUF", "INV")) for i, p, m in loads.get(enable, [])) if enable else False
+    buffered = any(m.startswith(("BUF", "INV", "CKINV")) for i, p, m in loads.get(enable, [])) if enable else False
     print(f"scan: {len(flops)} scan flops, {len(chained)} on chains, scan_en {'buffered' if buffered else 'unbuffered'}")
     if flops and not buffered:
         faults.append("scan_en drives the scan flops without a buffer tree")

@@ -38,12 +38,14 @@ name = "dde_lane"
 lef = "build/dde_lane/views/dde_lane.lef"
 lib = { slow = "build/dde_lane/views/dde_lane_slow.lib", typical = "build/dde_lane/views/dde_lane_typical.lib", fast = "build/dde_lane/views/dde_lane_fast.lib" }
 gds = "build/dde_lane/final/dde_lane.gds"
+report = "build/dde_lane/signoff/report.json"
 
 [[macro]]
 name = "dde_front"
 lef = "build/dde_front/views/dde_front.lef"
 lib = { slow = "build/dde_front/views/dde_front_slow.lib", typical = "build/dde_front/views/dde_front_typical.lib", fast = "build/dde_front/views/dde_front_fast.lib" }
 gds = "build/dde_front/final/dde_front.gds"
+report = "build/dde_front/signoff/report.json"
 
 # Bump points: where each net's M9 and M8 straps cross, on the 40 um bump
 # grid of the top's supply mesh (VDD at 14.28 + 40k um, VSS at 11.08 + 40k)
