@@ -173,7 +173,8 @@ $(foreach l,$(LEVELS),signoff-$(l)):
 
 # The project's own checks: floorplan and scan targets, clock slew and the
 # partition boundaries' skew, flat timing on the sign-off runs' netlists and
-# parasitics, and the four-state reset check
+# parasitics, the four-state reset check and a shift through every scan
+# chain of the final netlists
 .PHONY: checks
 checks:
 	$(PYTHON) scripts/check_floorplan.py dde_lane $(BUILD)/dde_lane/place.def
@@ -183,6 +184,7 @@ checks:
 	CPUS=$(CPUS) $(PYTHON) scripts/clock_checks.py --threads $(THREADS) --build $(BUILD)
 	CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --cpus $(CPUS) --threads $(THREADS)
 	bash tests/run_xcheck.sh
+	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py
 
 signoff: $(foreach l,$(LEVELS),signoff-$(l))
 	$(MAKE) checks
