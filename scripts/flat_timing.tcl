@@ -237,10 +237,13 @@ if {[dict size $copies]} {
   set top_starts [concat $top_registers [all_inputs -no_clocks]]
   set top_ends [concat $top_registers [all_outputs]]
 
+  # A partition's output can drive another's input with no cell between,
+  # and two -through lists on one pin find no path, so paths between
+  # partitions are taken by the input pin alone.
   set crossings [dict create \
     top_to_partition [list -from $top_starts -through $partition_inputs] \
     partition_to_top [list -from $partition_registers -through $partition_outputs -to $top_ends] \
-    partition_to_partition [list -from $partition_registers -through $partition_outputs -through $partition_inputs -to $partition_registers]]
+    partition_to_partition [list -from $partition_registers -through $partition_inputs -to $partition_registers]]
   dict for {crossing selection} $crossings {
     foreach {check delay} {setup max hold min} {
       report_checks {*}$selection -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
