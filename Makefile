@@ -189,6 +189,11 @@ checks:
 signoff: $(foreach l,$(LEVELS),signoff-$(l))
 	$(MAKE) checks
 
+# The top's supply sources for sign-off, from its final supply mesh
+.PHONY: bump-sources
+bump-sources: $(BUILD)/scheat_dde/final.done
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/scheat_dde/final/scheat_dde.def signoff/scheat_dde.bumps.toml
+
 # Hand-off views of every level: GDS, abstract LEF, Liberty, netlist and
 # SPEF for each corner, and the SDC of each mode
 HANDOFF := $(BUILD)/handoff

@@ -1,4 +1,5 @@
-include = "signoff/scheat_dde.limits.toml"
+# the supply sources are written by scripts/bump_sources.py
+include = ["signoff/scheat_dde.limits.toml", "signoff/scheat_dde.bumps.toml"]
 design = "designs/scheat_dde.json"
 patience = 3
 
@@ -46,45 +47,6 @@ lef = "build/dde_front/views/dde_front.lef"
 lib = { slow = "build/dde_front/views/dde_front_slow.lib", typical = "build/dde_front/views/dde_front_typical.lib", fast = "build/dde_front/views/dde_front_fast.lib" }
 gds = "build/dde_front/final/dde_front.gds"
 report = "build/dde_front/signoff/report.json"
-
-# Bump points: where each net's M9 and M8 straps cross, on the 40 um bump
-# grid of the top's supply mesh (VDD at 14.28 + 40k um, VSS at 11.08 + 40k)
-[power]
-sources.VDD = [["M9", 14.28, 14.28], ["M9", 14.28, 54.28], ["M9", 14.28, 94.28], ["M9", 14.28, 134.28],
-  ["M9", 14.28, 174.28], ["M9", 14.28, 214.28], ["M9", 54.28, 14.28], ["M9", 54.28, 54.28],
-  ["M9", 54.28, 94.28], ["M9", 54.28, 134.28], ["M9", 54.28, 174.28], ["M9", 54.28, 214.28],
-  ["M9", 94.28, 14.28], ["M9", 94.28, 54.28], ["M9", 94.28, 94.28], ["M9", 94.28, 134.28],
-  ["M9", 94.28, 174.28], ["M9", 94.28, 214.28], ["M9", 134.28, 14.28], ["M9", 134.28, 54.28],
-  ["M9", 134.28, 94.28], ["M9", 134.28, 134.28], ["M9", 134.28, 174.28], ["M9", 134.28, 214.28],
-  ["M9", 174.28, 14.28], ["M9", 174.28, 54.28], ["M9", 174.28, 94.28], ["M9", 174.28, 134.28],
-  ["M9", 174.28, 174.28], ["M9", 174.28, 214.28], ["M9", 214.28, 14.28], ["M9", 214.28, 54.28],
-  ["M9", 214.28, 94.28], ["M9", 214.28, 134.28], ["M9", 214.28, 174.28], ["M9", 214.28, 214.28],
-  ["M9", 254.28, 14.28], ["M9", 254.28, 54.28], ["M9", 254.28, 94.28], ["M9", 254.28, 134.28],
-  ["M9", 254.28, 174.28], ["M9", 254.28, 214.28], ["M9", 294.28, 14.28], ["M9", 294.28, 54.28],
-  ["M9", 294.28, 94.28], ["M9", 294.28, 134.28], ["M9", 294.28, 174.28], ["M9", 294.28, 214.28],
-  ["M9", 334.28, 14.28], ["M9", 334.28, 54.28], ["M9", 334.28, 94.28], ["M9", 334.28, 134.28],
-  ["M9", 334.28, 174.28], ["M9", 334.28, 214.28], ["M9", 374.28, 14.28], ["M9", 374.28, 54.28],
-  ["M9", 374.28, 94.28], ["M9", 374.28, 134.28], ["M9", 374.28, 174.28], ["M9", 374.28, 214.28]]
-sources.VSS = [["M9", 11.08, 11.08], ["M9", 11.08, 51.08], ["M9", 11.08, 91.08], ["M9", 11.08, 131.08],
-  ["M9", 11.08, 171.08], ["M9", 11.08, 211.08], ["M9", 11.08, 251.08], ["M9", 51.08, 11.08],
-  ["M9", 51.08, 51.08], ["M9", 51.08, 91.08], ["M9", 51.08, 131.08], ["M9", 51.08, 171.08],
-  ["M9", 51.08, 211.08], ["M9", 51.08, 251.08], ["M9", 91.08, 11.08], ["M9", 91.08, 51.08],
-  ["M9", 91.08, 91.08], ["M9", 91.08, 131.08], ["M9", 91.08, 171.08], ["M9", 91.08, 211.08],
-  ["M9", 91.08, 251.08], ["M9", 131.08, 11.08], ["M9", 131.08, 51.08], ["M9", 131.08, 91.08],
-  ["M9", 131.08, 131.08], ["M9", 131.08, 171.08], ["M9", 131.08, 211.08],
-  ["M9", 131.08, 251.08], ["M9", 171.08, 11.08], ["M9", 171.08, 51.08], ["M9", 171.08, 91.08],
-  ["M9", 171.08, 131.08], ["M9", 171.08, 171.08], ["M9", 171.08, 211.08],
-  ["M9", 171.08, 251.08], ["M9", 211.08, 11.08], ["M9", 211.08, 51.08], ["M9", 211.08, 91.08],
-  ["M9", 211.08, 131.08], ["M9", 211.08, 171.08], ["M9", 211.08, 211.08],
-  ["M9", 211.08, 251.08], ["M9", 251.08, 11.08], ["M9", 251.08, 51.08], ["M9", 251.08, 91.08],
-  ["M9", 251.08, 131.08], ["M9", 251.08, 171.08], ["M9", 251.08, 211.08],
-  ["M9", 251.08, 251.08], ["M9", 291.08, 11.08], ["M9", 291.08, 51.08], ["M9", 291.08, 91.08],
-  ["M9", 291.08, 131.08], ["M9", 291.08, 171.08], ["M9", 291.08, 211.08],
-  ["M9", 291.08, 251.08], ["M9", 331.08, 11.08], ["M9", 331.08, 51.08], ["M9", 331.08, 91.08],
-  ["M9", 331.08, 131.08], ["M9", 331.08, 171.08], ["M9", 331.08, 211.08],
-  ["M9", 331.08, 251.08], ["M9", 371.08, 11.08], ["M9", 371.08, 51.08], ["M9", 371.08, 91.08],
-  ["M9", 371.08, 131.08], ["M9", 371.08, 171.08], ["M9", 371.08, 211.08],
-  ["M9", 371.08, 251.08]]
 
 [[allow]]
 what = "unread_input"

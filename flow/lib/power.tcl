@@ -59,7 +59,7 @@ proc partition_grid {} {
 
 # Top grid: rails and M3 and M6 straps where the top has its own cells, M7
 # straps over everything to reach the partitions' M6 pins, and an M8 and M9
-# mesh on the 40 um bump grid over the whole die. The partitions' M5 straps
+# mesh under the 40 um bump grid over the whole die. The partitions' M5 straps
 # join the rails with a via stack at every row, whose M4 pads took a third
 # of M4's tracks in their gcell column, and the spine's east-west traffic
 # overflowed in just those columns. The top's M3 straps take the rails
@@ -72,8 +72,13 @@ proc top_grid {} {
   add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
+  # The bumps stand on every fourth crossing of each net's M8 and M9
+  # straps, 40 um apart. With straps only under the bumps, the drop reached
+  # 10% on VSS, and 14% on VDD in the north band that its last strap left
+  # out; at a 20 um pitch it was 8%. The straps now stand every 10 um from
+  # one edge to the other, as wide as the deck allows wide metal to be.
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M3}
   # one row of cuts on minimum-width M4 and M5: at full size the stack's

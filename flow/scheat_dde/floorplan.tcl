@@ -245,8 +245,11 @@ proc place_level_pins {} {
 # cycle between them and a few micrometres to each port. Bit k sits right
 # under its own pin, six bits to a column of rows, since a scan flop
 # (1.35 um) is wider than the pin pitch (0.256 um). Each bit's inverter
-# (the flops give QN only) is an INVx6 in the three rows below the first
-# stage, so that it drives the whole M7 wire down to the second stage.
+# (the flops give QN only) is an INVx11 in the three rows below the first
+# stage, so that it drives the whole M7 wire down to the second stage. Each
+# wire has about 3.5 kOhm, as it jogs across the spine's M7 traffic, and
+# behind an INVx6 one bit reached the second stage at 360 ps of slew, over
+# the 320 ps limit.
 # The inverter and its wire are marked dont_touch, because repair otherwise
 # strung four to ten buffers on each bit, some led round the front end, and
 # 2,700 of them crowded the spine. A cell that would cover a tap or an M3
@@ -293,7 +296,7 @@ proc place_level_registers {} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} { error "bit $bit of the pass-through has no inverter before its second stage" }
-    $driver swapMaster [[ord::get_db] findMaster [regsub {x\d+_} [[$driver getMaster] getName] x6_]]
+    $driver swapMaster [[ord::get_db] findMaster [regsub {x\d+_} [[$driver getMaster] getName] x11_]]
     $driver setDoNotTouch 1
     [[$flop findITerm D] getNet] setDoNotTouch 1
     dict lappend stages middle [list $bit $driver]
