@@ -10,19 +10,20 @@ dde_front,bench_values_per_cycle_headers_w31,3.9942
 dde_front,bench_values_per_cycle_headers_w32,3.9942
 dde_front,bench_values_per_cycle_w32,4.0015
 dde_front,bench_values_per_cycle_w64,4.0013
+dde_front,bench_values_per_cycle_w64_input,3.9022
 dde_front,bench_values_per_cycle_wide,4.0029
-dde_front,cell_area_um2,4836.51
+dde_front,cell_area_um2,4790.65
 dde_front,core_area_um2,15418.5
 dde_front,die_area_um2,16057.5
 dde_front,excepted_endpoints,0
 dde_front,exceptions,1
-dde_front,hold_slack_ns,0.010756
+dde_front,hold_slack_ns,0.012984
 dde_front,period_ns,0.9091
-dde_front,power_mw,44.5638
-dde_front,setup_slack_ns,0.059402
-dde_front,synth_cells,24479
+dde_front,power_mw,44.2212
+dde_front,setup_slack_ns,0.038525
+dde_front,synth_cells,24450
 dde_front,timed_endpoints,28190
-dde_front,wire_length_um,271789
+dde_front,wire_length_um,231987
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
@@ -34,6 +35,7 @@ dde_lane,bench_values_per_cycle_headers_w31,3.9942
 dde_lane,bench_values_per_cycle_headers_w32,3.9942
 dde_lane,bench_values_per_cycle_w32,4.0015
 dde_lane,bench_values_per_cycle_w64,4.0013
+dde_lane,bench_values_per_cycle_w64_input,3.9022
 dde_lane,bench_values_per_cycle_wide,4.0029
 dde_lane,cell_area_um2,3912.6
 dde_lane,core_area_um2,12124.7
@@ -47,3 +49,31 @@ dde_lane,setup_slack_ns,0.062541
 dde_lane,synth_cells,19697
 dde_lane,timed_endpoints,26454
 dde_lane,wire_length_um,181065
+scheat_dde,bench_cycles,12730
+scheat_dde,bench_input_bus_wide,5.2967
+scheat_dde,bench_lane_rate,1
+scheat_dde,bench_values_per_cycle,4
+scheat_dde,bench_values_per_cycle_headers_w28,3.9942
+scheat_dde,bench_values_per_cycle_headers_w29,3.9942
+scheat_dde,bench_values_per_cycle_headers_w30,3.9942
+scheat_dde,bench_values_per_cycle_headers_w31,3.9942
+scheat_dde,bench_values_per_cycle_headers_w32,3.9942
+scheat_dde,bench_values_per_cycle_w32,4.0015
+scheat_dde,bench_values_per_cycle_w64,4.0013
+scheat_dde,bench_values_per_cycle_w64_input,3.9022
+scheat_dde,bench_values_per_cycle_wide,4.0029
+scheat_dde,cell_area_um2,6533.17
+scheat_dde,core_area_um2,96651.4
+scheat_dde,die_area_um2,98029.9
+scheat_dde,excepted_endpoints,694
+scheat_dde,exceptions,12
+scheat_dde,hold_slack_ns,0.013544
+scheat_dde,max_delays_ns,5.8
+scheat_dde,period_ns,0.9091
+scheat_dde,power_mw,26.5801
+scheat_dde,setup_slack_ns,0.016111
+scheat_dde,synth_cells,27443
+scheat_dde,throughput_share,1
+scheat_dde,throughput_share_w32,1.00038
+scheat_dde,timed_endpoints,39714
+scheat_dde,wire_length_um,678545
