@@ -71,9 +71,10 @@ name their run record.
        to about 344 x 210 um (estimate, 387.1 x 229.5 um once placed).
      - global route of the top with no overflow, congestion map in the run
        record
-     - open: with the output stage at the spine's east end and a 57.78 um
-       spine re-derived from the measured cut, the global route is 80 tracks
-       over, all in the spine's centre (run 14, *Top-level global route*)
+     - pass: 0 tracks over at global route and again after the clock tree,
+       and 0 router violations, once the lanes' drains are paired by column,
+       the top's rails are strapped on M3 and the rows in front of the lanes'
+       pins are taken out (runs 20 to 27, *Top to a clean route*)
    * - R6
      - Full rate through the grant loop needs about ten 512-bit output FIFO
        entries, over 5,000 flops. With the pass-through and the total FIFOs the
@@ -138,8 +139,11 @@ name their run record.
      - The pass-through runs on M7 over the west lane column, with its first
        stage in a north edge strip and its second in a south edge strip.
      - placement of the top, flat timing of the pass-through at both corners
-     - placement: stage to stage +464 ps with the inverters fixed under the
-       first stage (run 14, *Top-level placement*). Flat timing not run yet
+     - pass: on the routed top, stage to stage +510.9 ps setup at SS and
+       +72.6 ps hold at FF, ``nbr_in`` +150.6 / +20.3 ps and ``nbr_out``
+       +216.5 / +32.4 ps (setup at SS / hold at FF, run 33, the flow's
+       extraction); flat timing of the whole die passes at both corners in
+       both modes
    * - S1
      - Page events had no flow control. A stream of one-value pages with
        ``m_axis_tready`` low overflows the top's page queue.

@@ -713,8 +713,9 @@ partitions strap their rails with M5 every 5.4 um. The top uses M3 straps every
 10.8 um instead, joined to M6 by single-row via stacks where they cross, since
 the M5 straps' via stacks at every row took the M4 tracks of exactly the gcells
 in which the spine's east-west wires overflowed. The top adds M8 and M9 over the
-whole die, fed from bump points on a 40 um grid, and reaches the partitions' M6
-straps through via stacks across M7.
+whole die, 2 um straps of each net every 10 um, fed from bumps on a 40 um grid
+(16 um pads where a net's M9 and M8 straps cross), and reaches the partitions'
+M6 straps through via stacks across M7.
 The 3% static drop limit is shared out between the levels, whose drops add: 2%
 for the top and 1% for each partition. For IR analysis each single-port macro
 draws 4 mW and each ``rf_64x64`` 1.5 mW, so the macros draw 16 mW in the front
@@ -728,7 +729,11 @@ pins are on the same tree as the registers around them, so a macro's access is
 timed against the registers that launch and capture it. Each partition's
 insertion delay, measured at its ``core_clk`` pin, is a target for the top's
 tree, which delays its own registers to match so that registers on both sides of
-a partition port are clocked together. ``apb_clk`` has a small tree of its own
+a partition port are clocked together. The partitions' mean register insertion
+delays are 153.9 ps (lane) and 168.7 ps (front end) at SS, and 92.3 ps and
+100.6 ps at FF. The top's tree reads them from the partitions' timing views
+and brings each partition's registers within 25 ps, the clock uncertainty, of
+the top's own (own clock check, run record *The project's own checks*). ``apb_clk`` has a small tree of its own
 in the top, for the bridge and the APB chain.
 
 Timing

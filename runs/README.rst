@@ -34,10 +34,23 @@ to GDS (``dde_front_signoff.rst``)             dde_front    final         +52.4 
 12, 51.3 um spine, reset register central      scheat_dde   global route  +36.2      0          \+18.7  613        not run  6,409, 387.1 x 246.8
 13, pass-through wires dont_touch              scheat_dde   global route  +39.1      0          \+18.9  776        not run  6,025, 387.1 x 246.8
 14, 57.78 um spine (``top_global_route``)      scheat_dde   global route  +11.4      0          \+18.8  80         not run  6,056, 387.1 x 253.3
+15, partitions' final views (``top_route``)    scheat_dde   global route  -113.6     -6.2       \+18.7  93         not run  6,062, 387.1 x 253.3
+17, boxes settled, exclusive fan-in            scheat_dde   global route  +57.1      0          \+18.8  96         not run  not kept, 387.1 x 253.3
+20, lane drains paired by column               scheat_dde   global route  +53.5      0          \+18.8  0          not run  not kept, 387.1 x 253.3
+24, M3 straps, lanes placed exactly            scheat_dde   final         n/a        n/a        n/a     0          2,137    not kept, 387.1 x 253.3
+27, lane columns 0.198 um apart                scheat_dde   final         +35.2      0          \+7.2   0          0        6,625, 387.1 x 253.3
+28, test_mode repaired, no critical nets       scheat_dde   final         +7.5       0          \+13.7  0          0        not kept, 387.1 x 253.3
+29, rows in the east strip                     scheat_dde   final         +16.9      0          \+11.9  0          0        not kept, 387.1 x 253.3
+30, front end at 17.28 um                      scheat_dde   final         +8.8       0          \+12.7  0          0        not kept, 387.1 x 253.3
+31, boxes dissolved after global placement     scheat_dde   final         +45.9      0          \+13.1  0          0        not kept, 387.1 x 253.3
+32, INVx11 pass-through drivers                scheat_dde   final         +41.2      0          \+13.2  0          0        not kept, 387.1 x 253.3
+33, 10 um mesh (``scheat_dde_signoff``)        scheat_dde   final         +41.6      0          \+13.2  0          0        sign-off layout, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
-Run 6's WNS and TNS are from placement, those of runs 7 to 14 from the
-global routes (run 7's placement read -270.5 ps and -162.1 ns, run 14's
+Runs 24 to 33 detail-route the top with its clock tree; their WNS and hold
+are on the final database's extraction, hold at FF. Runs 28 to 30 were made
+in a scratch build folder from the committed flow of their time. Run 6's WNS
+and TNS are from placement, those of runs 7 to 20 from the global routes (run 7's placement read -270.5 ps and -162.1 ns, run 14's
 -11.0 ps and -0.011 ns). Run 11 fails the floorplan check. Run 14 is the
 top's current layout. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
@@ -56,4 +69,6 @@ record                      decided
 ``ci_flow.rst``             the CI flow's checks, each seen to fail once
 ``dde_lane_signoff.rst``    the lane's clock tree, route, IR drop and sign-off
 ``dde_front_signoff.rst``   the front end's clock tree, route, IR drop and sign-off
+``top_route.rst``           runs 15 to 27: the top from 80 tracks over to a clean route
+``scheat_dde_signoff.rst``  the top's sign-off runs, the pass-through's slew, IR drop
 =========================== ==========================================================

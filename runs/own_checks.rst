@@ -1,0 +1,42 @@
+The project's own checks
+========================
+
+Besides the sign-off command, five scripts judge what it leaves out, and
+``make checks`` runs them all. Each was run once on a bad input made for
+it, and failed there.
+
+==================================== ================================================ ==================================================
+check                                bad input                                        result
+==================================== ================================================ ==================================================
+``scripts/flat_timing.py``           the lane's SPEF read for the front end           fails: the header names another design, every
+                                                                                      flat session stops at ``read_spef -path u_front``
+                                     a copy of the top netlist with one net cut       fails: a floating net and an unconstrained
+                                                                                      endpoint in ``u_lane0``
+                                     a lane SPEF with one net left                    fails: 43.8% annotated, hold -3.7 ps at FF
+                                     paths between partitions with two ``-through``   fails: the timer's warning breaks the report; the
+                                     lists on one pin                                 query now takes the input pin alone
+``scripts/scan_chains.py``           a lane netlist with one SI pin cut               fails in the trace, and 4 of 16 chains in
+                                                                                      simulation against the good trace
+                                     a lane netlist with two flops swapped between    fails in the trace, and 8 of 16 chains in
+                                     its chains                                       simulation
+``tests/run_xcheck.sh``              the output FIFO's valid without reset            fails: ``m_axis_tvalid`` unknown for 4 cycles
+                                     the bridge's ``pslverr`` without reset           fails: ``apb_pslverr`` unknown
+                                     ``s_axis_tready`` undriven                       fails as the reset pin falls
+                                     ``m_axis_tvalid`` not gated by the reset         fails as the reset pin falls
+``scripts/clock_checks.py``          a lane SDC with a 40 ps clock-path slew limit    fails: 172 pins of ``core_clk`` over
+                                     a lane timing view with 60 ps more insertion     fails: the four lanes 39.5 to 47.7 ps from the
+                                                                                      top's registers, over 25 ps
+                                     a lane SPEF without one clock net                fails: a clock buffer drives 41 loads with no
+                                                                                      parasitics
+``scripts/check_floorplan.py``       the top with its east strip left without rows    fails: a plain channel 17.01 um wide
+                                     the lane's placement with every RVT cell as      fails: SLVT share 88.6% over 25%
+                                     SLVT
+``scripts/stream_gds.py``            the top streamed without the lanes' LEF          fails: two lanes out of the die, two overlapping
+==================================== ================================================ ==================================================
+
+The scan shift runs in the two-state simulator, which has no unknown
+value: an open scan input shows in the trace, and a random start state shows
+in the pattern comparison. The boundary-skew limit of 25 ps is the top's
+setup uncertainty on ``core_clk``, since the port budgets of both levels
+count from each level's own mean register arrival; it is our choice, not a
+limit of the specification.
