@@ -730,8 +730,9 @@ timed against the registers that launch and capture it. Each partition's
 insertion delay, measured at its ``core_clk`` pin, is a target for the top's
 tree, which delays its own registers to match so that registers on both sides of
 a partition port are clocked together. The partitions' mean register insertion
-delays are 153.9 ps (lane) and 168.7 ps (front end) at SS, and 92.3 ps and
-100.6 ps at FF. The top's tree reads them from the partitions' timing views
+delays are 153.9 ps (lane) and 172.7 ps (front end) at SS, and 92.3 ps and
+103.6 ps at FF, and the top's registers come 328.6 ps and 201.8 ps after the
+clock pin. The top's tree reads them from the partitions' timing views
 and brings each partition's registers within 25 ps, the clock uncertainty, of
 the top's own (own clock check, run record *The project's own checks*). ``apb_clk`` has a small tree of its own
 in the top, for the bridge and the APB chain.
