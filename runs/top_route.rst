@@ -3,7 +3,7 @@ Top to a clean route
 
 Runs 15 to 27 take the top from run 14's global route (80 tracks over,
 ideal clocks) to a detailed route with no violation. Every run redoes the
-top from its floorplan on the partitions' final views, which laypnr does in
+top from its floorplan on the partitions' final views, which the layout tool does in
 under a minute up to global route and in about two minutes to the routed
 database. Slack is at SS with 5% OCV at 909.1 ps.
 
