@@ -114,7 +114,7 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
 	sha256sum $(BUILD)/$(1)/eco.odb > $$@
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.done FORCE
-	$$(call checksum,$(BUILD)/$(1)/eco.odb $$(SDC_$(1)) $$(FINAL_LIB) flow/$(1)/setup.tcl)
+	$$(call checksum,$(BUILD)/$(1)/eco.odb $$(SDC_$(1)) $$(FINAL_LIB) flow/$(1)/setup.tcl $$(foreach p,$$(BLACKBOXES_$(1)),$(BUILD)/$$(p)/final/$$(p).gds))
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	$$(call layout,$(1),flow/lib/run_final.tcl,$(BUILD)/$(1)/final.log)
