@@ -87,3 +87,43 @@ straps. Three meshes were tried, each judged by sign-off's IR check alone on
 the routed top. The best, 5.8% and 6.7%, stays open against the top's 2%.
 Closing it needs a thicker supply path than the kit's M8 and M9 give, or
 bumps closer together over the lanes, or less power in the lanes.
+
+Third run, whole
+----------------
+
+The third whole run (36 minutes) passed every check but two: IR drop, on the
+pending list, and DRC, which sampled 203 of the die's 1,014 windows::
+
+    OPEN  ir           0 of 2 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 1562 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (34.18, 238.27) in scheat_dde, ...
+    PASS  levels       2 of 2 items passed
+    SIGNOFF FAIL scheat_dde (not signed off): 27 passed; failed: drc; open: ir
+
+Every marker lay on the front end's RAMs, on the generated M4 to M5 vias
+that join the RAMs' 0.096 um supply bars to the M5 straps: their M4 pads
+took the bar's height, four times M4's width. The front end's own run had
+sampled other windows. Those vias are now arrays of the technology's
+single-cut via, the front end's whole run passes again (IR drop 0.64%), and
+the top's GDS is streamed again from it.
+
+Flat timing
+-----------
+
+Flat timing of the routed top with the partitions' sign-off netlists and
+parasitics, each lane copy read by its instance path, passes in both modes
+at both corners:
+
+====== ====== =========== ========= =====================================================
+mode   corner setup (ps)  hold (ps) worst path between partitions (setup / hold, ps)
+====== ====== =========== ========= =====================================================
+func   SS     +37.6       +31.1     +180.1 / +195.4 (front end's lane bus into lane 3)
+func   FF     +275.2      +12.3     +491.9 / +86.0
+shift  SS     +421.4      +31.1
+shift  FF     +686.6      +12.3
+====== ====== =========== ========= =====================================================
+
+Against the partitions' own runs, every lane port keeps at least 2.0 ps of
+its budgeted slack flat. The front end has three ports below it, by at most
+3.9 ps (``scan_out[0]`` for setup at SS, ``pg_count[31]`` for hold at SS),
+with +107.3 ps and +73.4 ps of slack left flat.
