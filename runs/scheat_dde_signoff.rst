@@ -103,9 +103,20 @@ pending list, and DRC, which sampled 203 of the die's 1,014 windows::
 Every marker lay on the front end's RAMs, on the generated M4 to M5 vias
 that join the RAMs' 0.096 um supply bars to the M5 straps: their M4 pads
 took the bar's height, four times M4's width. The front end's own run had
-sampled other windows. Those vias are now arrays of the technology's
-single-cut via, the front end's whole run passes again (IR drop 0.64%), and
-the top's GDS is streamed again from it.
+sampled other windows. Those vias were made arrays of the technology's
+single-cut via, the front end's whole run passed again (IR drop 0.64%), and
+the top's GDS was streamed again from it. The fourth whole run, on commit
+1f7f513, gave the same verdict with the same 1,562 markers: the arrays' M4
+pads still span the bar's 0.096 um, so M4.W.3 stays on the pending list::
+
+    OPEN  ir           0 of 2 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 1562 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (34.18, 238.27) in scheat_dde, ...
+    PASS  levels       2 of 2 items passed
+    SIGNOFF FAIL scheat_dde (not signed off): 27 passed; failed: drc; open: ir
+
+The next step is a via whose M4 pad is an odd multiple of M4's width, or
+supply bars joined from M5 with pads no taller than the cut's enclosure.
 
 Flat timing
 -----------

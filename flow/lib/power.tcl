@@ -42,9 +42,10 @@ proc partition_grid {} {
   if {[llength $dense_strap_macros]} {
     define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense_strap_macros -halo {1.0 1.0 1.0 1.0}
     add_pdn_stripe -grid dense_macros -layer M5 -width $dense_strap_width -spacing 0.072 -pitch 1.08 -offset 0.3
-    # Single-cut vias: the generated ones filled the RAMs' 0.096 um supply
-    # bars with M4 pads of that height, an even multiple of M4's width,
-    # which the deck forbids (M4.W.3)
+    # The generated vias filled the RAMs' 0.096 um supply bars with M4 pads
+    # of that height, an even multiple of M4's width, which the deck forbids
+    # (M4.W.3). Arrays of the single-cut via keep that height too, and the
+    # rule stays open.
     add_pdn_connect -grid dense_macros -layers {M4 M5} -fixed_vias {VIA45}
     add_pdn_connect -grid dense_macros -layers {M5 M6}
   }
