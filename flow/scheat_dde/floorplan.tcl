@@ -23,8 +23,8 @@
 #
 # From west to east: 1.08 um margin, the west input strip (16.2 um, so its
 # rows stay over 14 um after the halo), the front end (70.632), a routing
-# channel without rows (4.392), two lane columns (2 x 138.24, 0.198 apart),
-# the east strip (17.01) and 1.08: 387.072 um, 1.53 times the height.
+# channel without rows (4.392), two lane columns (2 x 138.24, 2.142 apart),
+# the east strip (15.066) and 1.08: 387.072 um, 1.53 times the height.
 initialize_floorplan -site asap7sc7p5t \
   -die_area {0 0 387.072 253.26} \
   -core_area {1.08 1.08 385.992 252.18}
@@ -36,19 +36,23 @@ source $platform/openRoad/make_tracks.tcl
 # lane's pins stand on its M3 tracks, and the columns are set so that
 # they stand on the top's tracks in both: the west one starts on a
 # multiple of 0.036 um, and the east one ends 0.018 um past one, since its
-# pins count from that edge. The columns stand 0.198 um apart, since the
-# lanes' abstracts, 0.018 um apart, broke the spacing rules on M4 to M6. The front end is 23.76 um shorter than the
+# pins count from that edge. The columns stand 2.142 um apart, so that
+# their centre lines are 26 M7 strap pitches (5.4 um) apart to within
+# 0.018 um and both fall on the pair of straps that the top's grid puts
+# astride supply_centre. The front end is 23.76 um shorter than the
 # core and stands near its middle, on a multiple of 0.192 um, where the M4
 # and M6 track grids meet, since its pins are on those layers. That puts
 # its lane-bus pins (101 to 134 um up its east edge) inside the spine.
 set west_column 92.304
-set east_column [expr {$west_column + 138.24 + 0.198}]
+set east_column [expr {$west_column + 138.24 + 2.142}]
+set supply_centre [expr {$west_column + 138.24 / 2}]
 set south_row 6.48
 set lane_height 91.26
 set spine_bottom [expr {$south_row + $lane_height}]
 set spine_top [expr {$spine_bottom + 57.78}]
 set north_row $spine_top
 lassign [core_edges] core_left core_bottom core_right core_top
+set strip_bands [list $core_bottom $south_row [expr {$north_row + $lane_height}] $core_top]
 # 17.28 um is the nearest point above the middle on both that grid and the
 # row grid, so its halo ends on a row edge: rows that the halo cut part way
 # up were dropped whole, and the timer's placement check fails on a row
@@ -243,10 +247,13 @@ proc place_level_pins {} {
 # The first register stage stands in the north strip and the second in the
 # south strip, both over the west lane column, so the 513 wires get a full
 # cycle between them and a few micrometres to each port. Bit k sits right
-# under its own pin, six bits to a column of rows, since a scan flop
+# under its own pin, ten bits to a column of rows, since a scan flop
 # (1.35 um) is wider than the pin pitch (0.256 um). Each bit's inverter
-# (the flops give QN only) is an INVx11 in the three rows below the first
-# stage, so that it drives the whole M7 wire down to the second stage. Each
+# (the flops give QN only) is an INVx11 in the five rows below the first
+# stage, so that it drives the whole M7 wire down to the second stage.
+# Ten rows rather than six leave each row's rail half the current, and
+# columns 2.56 um wide, two of which fit between the strips' M3 straps,
+# 5.4 um apart. Each
 # wire has about 3.5 kOhm, as it jogs across the spine's M7 traffic, and
 # behind an INVx6 one bit reached the second stage at 360 ps of slew, over
 # the 320 ps limit.
@@ -302,7 +309,7 @@ proc place_level_registers {} {
     dict lappend stages middle [list $bit $driver]
   }
 
-  foreach {stage top rows} [list north $core_top 6 middle [expr {$core_top - 6 * 0.27}] 3 south $core_bottom 6] {
+  foreach {stage top rows} [list north $core_top 10 middle [expr {$core_top - 10 * 0.27}] 5 south $core_bottom 10] {
     set next [dict create]
     foreach item [lsort -integer -index 0 [dict get $stages $stage]] {
       lassign $item bit cell
