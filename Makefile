@@ -173,8 +173,9 @@ $(foreach l,$(LEVELS),signoff-$(l)):
 
 # The project's own checks: floorplan and scan targets, clock slew and the
 # partition boundaries' skew, flat timing on the sign-off runs' netlists and
-# parasitics, the four-state reset check and a shift through every scan
-# chain of the final netlists
+# parasitics, the four-state reset check, a shift through every scan
+# chain of the final netlists, and the top's static drop with the
+# partitions' current spread along their pins
 .PHONY: checks
 checks:
 	$(PYTHON) scripts/check_floorplan.py dde_lane $(BUILD)/dde_lane/place.def
@@ -185,6 +186,8 @@ checks:
 	CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --cpus $(CPUS) --threads $(THREADS)
 	bash tests/run_xcheck.sh
 	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py
+	$(PYTHON) scripts/top_ir.py --signoff $(BUILD)/scheat_dde/signoff \
+	  --def-file $(BUILD)/scheat_dde/final/scheat_dde.def --out $(BUILD)/checks/top_ir
 
 signoff: $(foreach l,$(LEVELS),signoff-$(l))
 	$(MAKE) checks

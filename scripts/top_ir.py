@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Static drop of the top, with each partition's current spread along its supply pins.
+
+Sign-off's drop analysis draws a hardened partition's whole current at the
+middle of each of its supply pins. This check runs the same kind of
+analysis on the same layout, power and bumps, with each partition pin cut
+into pieces one top M7 strap pitch long, so that the current enters where
+the partition's cells draw it.
+"""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+TOP = "scheat_dde"
+NETS = ["VDD", "VSS"]
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+SESSION_SECONDS = 1800
+
+
+class Fault(Exception):
+    pass
+
+
+def load_toml(path):
+    with open(path, "rb") as file:
+        return tomllib.load(file)
+
+
+def tcl_list(items):
+    return "[list " + " ".join("{" + str(item) + "}" for item in items) + "]"
+
+
+def split_supply_pins(text, piece_um):
+    """The LEF with every RECT of the VDD and VSS pins cut along its length into pieces of piece_um or less."""
+    lines = []
+    net = None
+    pieces = 0
+    for line in text.splitlines():
+        start = re.match(r"\s*PIN\s+(\S+)", line)
+        if start:
+            net = start.group(1) if start.group(1) in NETS else None
+        elif net and re.match(rf"\s*END\s+{net}\b", line):
+            net = None
+        rect = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if net and rect:
+            indent = rect.group(1)
+            x1, y1, x2, y2 = (float(value) for value in rect.groups()[1:])
+            horizontal = x2 - x1 >= y2 - y1
+            low, high = (x1, x2) if horizontal else (y1, y2)
+            count = max(1, -int(-(high - low) // piece_um))
+            for index in range(count):
+                a = low + (high - low) * index / count
+                b = low + (high - low) * (index + 1) / count
+                box = (a, y1, b, y2) if horizontal else (x1, a, x2, b)
+                lines.append(f"{indent}RECT {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} ;")
+            pieces += count
+            continue
+        lines.append(line)
+    if not pieces:
+        raise Fault("no VDD or VSS pin shape found")
+    return "\n".join(lines) + "\n", pieces
+
+
+def sign_off_ir_settings(signoff):
+    """Layer and via resistances and the supply voltage that the sign-off run's drop analysis used."""
+    script = signoff / "ir/VDD.tcl"
+    if not script.exists():
+        raise Fault(f"{script} is missing: run the top's sign-off first")
+    text = script.read_text()
+    ohms = re.search(r"set ::so::ohms \[list ([^\]]*)\]", text)
+    volts = re.search(r'set ::so::volts "([\d.]+)"', text)
+    if not ohms or not volts:
+        raise Fault(f"{script}: no resistances or voltage")
+    values = re.findall(r'"([^"]*)"', ohms.group(1))
+    return dict(zip(values[0::2], (float(value) for value in values[1::2]))), float(volts.group(1))
+
+
+def instance_power(signoff, partitions):
+    table = signoff / "power/instances.tsv"
+    if not table.exists():
+        raise Fault(f"{table} is missing")
+    power = {}
+    rows = table.read_text().splitlines()
+    if not rows or rows[0].split("\t")[:2] != ["instance", "cell"]:
+        raise Fault(f"{table}: unexpected header")
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if len(fields) != 6:
+            raise Fault(f"{table}: unparsed line {row!r}")
+        name, cell, total = fields[0], fields[1], float(fields[5])
+        if cell in partitions:
+            report = ROOT / f"build/{cell}/signoff/report.json"
+            if not report.exists():
+                raise Fault(f"{report} is missing")
+            figures = json.loads(report.read_text()).get("figures", {})
+            if "power_mw" not in figures:
+                raise Fault(f"{report}: no power_mw")
+            total = figures["power_mw"] / 1000.0
+        if total > 0:
+            power[name] = total
+    return power
+
+
+def run_net(net, inputs, out):
+    environment = dict(os.environ, TOP_IR_INPUTS=str(inputs))
+    log = out / f"{net}.log"
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "2", "-exit",
+                                     str(ROOT / "scripts/top_ir.tcl")], cwd=out, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
+        except subprocess.TimeoutExpired:
+            raise Fault(f"{net}: timed out after {SESSION_SECONDS} s")
+    text = log.read_text()
+    if result.returncode != 0 or "[ERROR" in text:
+        raise Fault(f"{net}: the analysis failed, see {log}")
+    drop = re.search(r"Worstcase IR drop\s*:\s*(\S+)\s*V", text)
+    if not drop:
+        raise Fault(f"{net}: no worst-case drop in {log}")
+    return float(drop.group(1))
+
+
+def worst_node(path, net, volts):
+    worst = None
+    with open(path) as file:
+        header = file.readline().strip().split(",")
+        if header[:6] != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise Fault(f"{path}: unexpected header")
+        for line in file:
+            name, _, _, x, y, voltage = line.rstrip("\n").rsplit(",", 5)
+            drop = volts - float(voltage) if net == "VDD" else float(voltage)
+            if worst is None or drop > worst[0]:
+                worst = (drop, name, float(x), float(y))
+    if worst is None:
+        raise Fault(f"{path}: no nodes")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--signoff", default="build/scheat_dde/signoff", help="the top's sign-off run")
+    parser.add_argument("--def-file", default="build/scheat_dde/final/scheat_dde.def")
+    parser.add_argument("--out", default="build/checks/top_ir")
+    parser.add_argument("--piece-um", type=float, default=5.4, help="length of a supply pin piece")
+    parser.add_argument("--whole-pins", action="store_true", help="leave the partitions' pins whole")
+    arguments = parser.parse_args()
+
+    signoff = ROOT / arguments.signoff
+    out = ROOT / arguments.out
+    out.mkdir(parents=True, exist_ok=True)
+    settings = load_toml(ROOT / f"signoff/{TOP}.toml")
+    limit = load_toml(ROOT / f"signoff/{TOP}.limits.toml")["limits"]["ir_drop_pct"]
+    bumps = load_toml(ROOT / f"signoff/{TOP}.bumps.toml")["power"]["sources"]
+
+    lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"]
+    lefs += [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+    partitions = []
+    for macro in settings.get("macro", []):
+        if "lef" not in macro:
+            continue
+        partitions.append(macro["name"])
+        source = ROOT / macro["lef"]
+        if arguments.whole_pins:
+            lefs.append(source)
+            continue
+        text, pieces = split_supply_pins(source.read_text(), arguments.piece_um)
+        copy = out / source.name
+        copy.write_text(text)
+        lefs.append(copy)
+        print(f"{macro['name']}: supply pins in {pieces} pieces of at most {arguments.piece_um} um")
+
+    resistance, volts = sign_off_ir_settings(signoff)
+    power = instance_power(signoff, partitions)
+    print(f"{len(power)} instances draw {sum(power.values()) * 1000:.1f} mW at {volts} V")
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(len(NETS)) as pool:
+        jobs = {}
+        for net in NETS:
+            if net not in bumps:
+                raise Fault(f"no bumps for {net}")
+            inputs = out / f"{net}.inputs.tcl"
+            inputs.write_text("\n".join([
+                "# generated by scripts/top_ir.py",
+                f"set net_name {net}",
+                f"set out_dir {out}",
+                f"set def_file {ROOT / arguments.def_file}",
+                f"set lefs {tcl_list(lefs)}",
+                f"set volts {volts}",
+                "set feed_um 2.0",
+                "set resistance [dict create " + " ".join(f"{k} {v}" for k, v in resistance.items()) + "]",
+                "set power [dict create " + " ".join("{" + k + "} " + repr(v) for k, v in sorted(power.items())) + "]",
+                "set feeds " + tcl_list(" ".join(str(value) for value in point) for point in bumps[net]),
+                ""]))
+            jobs[net] = pool.submit(run_net, net, inputs, out)
+        for net, job in jobs.items():
+            results[net] = job.result()
+
+    failed = False
+    for net in NETS:
+        drop, name, x, y = worst_node(out / f"{net}.voltage.csv", net, volts)
+        percent = 100.0 * results[net] / volts
+        verdict = "PASS" if percent <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict}  {net}: {percent:.2f}% ({results[net] * 1000:.1f} mV, at most {limit}%), "
+              f"worst pin {name} at ({x:.1f}, {y:.1f}) {drop * 1000:.1f} mV")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Fault as fault:
+        print(f"FAIL  {fault}")
+        sys.exit(1)
