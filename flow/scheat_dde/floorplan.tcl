@@ -23,8 +23,9 @@
 #
 # From west to east: 1.08 um margin, the west input strip (16.2 um, so its
 # rows stay over 14 um after the halo), the front end (70.632), a routing
-# channel without rows (4.392), two lane columns (2 x 138.24, 2.142 apart),
-# the east strip (15.066) and 1.08: 387.072 um, 1.53 times the height.
+# channel without rows (3.42), two lane columns (2 x 138.24, 2.142 apart),
+# the east strip (16.038, so its rows stay over 14 um after the halo) and
+# 1.08: 387.072 um, 1.53 times the height.
 initialize_floorplan -site asap7sc7p5t \
   -die_area {0 0 387.072 253.26} \
   -core_area {1.08 1.08 385.992 252.18}
@@ -43,7 +44,7 @@ source $platform/openRoad/make_tracks.tcl
 # core and stands near its middle, on a multiple of 0.192 um, where the M4
 # and M6 track grids meet, since its pins are on those layers. That puts
 # its lane-bus pins (101 to 134 um up its east edge) inside the spine.
-set west_column 92.304
+set west_column 91.332
 set east_column [expr {$west_column + 138.24 + 2.142}]
 set supply_centre [expr {$west_column + 138.24 / 2}]
 set south_row 6.48
@@ -161,7 +162,7 @@ proc remove_rows {x1 y1 x2 y2} {
   }
 }
 
-# The strips keep their rows, 16.2 um under the front end and 17 um east
+# The strips keep their rows, 16.2 um under the front end and 16 um east
 # of the lanes, so that neither is a plain channel over the 12 um limit.
 # With the output stage boxed in the spine, no result bit runs along the
 # east strip (+16.9 ps against +5.4 ps with it empty). The gap over the
