@@ -139,9 +139,9 @@ name their run record.
      - The pass-through runs on M7 over the west lane column, with its first
        stage in a north edge strip and its second in a south edge strip.
      - placement of the top, flat timing of the pass-through at both corners
-     - pass: on the routed top, stage to stage +510.9 ps setup at SS and
-       +72.6 ps hold at FF, ``nbr_in`` +150.6 / +20.3 ps and ``nbr_out``
-       +216.5 / +32.4 ps (setup at SS / hold at FF, run 33, the flow's
+     - pass: on the routed top, stage to stage +541.0 ps setup at SS and
+       +93.8 ps hold at FF, ``nbr_in`` +194.8 / +46.2 ps and ``nbr_out``
+       +252.4 / +48.3 ps (setup at SS / hold at FF, run 35, the flow's
        extraction); flat timing of the whole die passes at both corners in
        both modes
    * - S1

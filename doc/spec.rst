@@ -679,7 +679,11 @@ router's guides counted about 1,860 nets across the centre, and the die is now
 to a clean route*). The east lane column is mirrored about y, and a mirrored
 lane's pins must still stand on the top's routing tracks. The lane's pins are
 therefore on M3 alone, the west column starts on a multiple of 0.036 um, and the
-east column ends 0.018 um past one, 0.198 um east of the west column. The front
+east column ends 0.018 um past one. The columns stand 2.142 um apart, so that
+their centre lines are 26 M7 strap pitches apart (to 0.018 um) and share the
+top's centre straps (see the power grid), and the west column starts at
+91.332 um, which leaves a 3.42 um channel beside the front end and a 16.04 um
+east strip whose rows are kept. The front
 end's pins are on M4 and M6, so it stands on a multiple of 0.192 um, where
 those two track grids meet. In front of the lanes' pins the spine's first six
 rows are left empty, so that the wires leaving the pins can turn there.
@@ -687,7 +691,8 @@ rows are left empty, so that the wires leaving the pins can turn there.
 The pass-through runs on M7 over the west lane column, away from the centre. Its
 first stage is in the north strip and its second in the south strip, so the 513
 wires have a full cycle between the stages and only a few micrometres to each
-port. The north strip also holds the APB bridge next to its pins near the west
+port. Each stage takes ten rows, with each bit's INVx11 in the five rows under
+the first stage. The north strip also holds the APB bridge next to its pins near the west
 corner, and the south strip the test ports' buffers.
 
 ============================ ==========================================
@@ -715,7 +720,16 @@ the M5 straps' via stacks at every row took the M4 tracks of exactly the gcells
 in which the spine's east-west wires overflowed. The top adds M8 and M9 over the
 whole die, 2 um straps of each net every 10 um, fed from bumps on a 40 um grid
 (16 um pads where a net's M9 and M8 straps cross), and reaches the partitions'
-M6 straps through via stacks across M7.
+M6 straps through M7 straps, 0.608 um wide, a VSS and VDD pair every 5.4 um.
+One pair stands astride the lanes' vertical centre line, because sign-off's
+drop analysis draws a partition's current at the middle of each of its supply
+pins. The edge strips, where the pass-through's 1,026 flops and 513 INVx11
+sit, have an M3 strap pair every 5.4 um and two M6 straps of each net, since
+their cells reach M6 only through single-cut stacks.
+
+On the front end's RAMs, the M4 pads of the vias onto the 0.096 um supply bars
+are cut to 0.072 um, because the deck forbids M4 shapes whose height is an even
+multiple of M4's width.
 The 3% static drop limit is shared out between the levels, whose drops add: 2%
 for the top and 1% for each partition. For IR analysis each single-port macro
 draws 4 mW and each ``rf_64x64`` 1.5 mW, so the macros draw 16 mW in the front

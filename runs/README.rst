@@ -44,15 +44,19 @@ to GDS (``dde_front_signoff.rst``)             dde_front    final         +52.4 
 30, front end at 17.28 um                      scheat_dde   final         +8.8       0          \+12.7  0          0        not kept, 387.1 x 253.3
 31, boxes dissolved after global placement     scheat_dde   final         +45.9      0          \+13.1  0          0        not kept, 387.1 x 253.3
 32, INVx11 pass-through drivers                scheat_dde   final         +41.2      0          \+13.2  0          0        not kept, 387.1 x 253.3
-33, 10 um mesh (``scheat_dde_signoff``)        scheat_dde   final         +41.6      0          \+13.2  0          0        sign-off layout, 387.1 x 253.3
+33, 10 um mesh (``scheat_dde_signoff``)        scheat_dde   final         +41.6      0          \+13.2  0          0        not kept, 387.1 x 253.3
+RAM vias with 0.072 um M4 pads                 dde_front    final         +31.1      0          \+13.5  0          0        4,885, 70.6 x 227.3
+34, M7 every 5.4 um on the lanes' centre line  scheat_dde   final         +61.3      0          \+13.1  0          0        not kept, 387.1 x 253.3
+35, both lane columns 0.972 um west            scheat_dde   final         +33.6      0          \+14.2  0          0        7,235, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
-Runs 24 to 33 detail-route the top with its clock tree; their WNS and hold
+Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
 are on the final database's extraction, hold at FF. Runs 28 to 30 were made
 in a scratch build folder from the committed flow of their time. Run 6's WNS
 and TNS are from placement, those of runs 7 to 20 from the global routes (run 7's placement read -270.5 ps and -162.1 ns, run 14's
--11.0 ps and -0.011 ns). Run 11 fails the floorplan check. Run 14 is the
-top's current layout. Runs 1 to 5 of the top used
+-11.0 ps and -0.011 ns). Runs 11 and 34 fail the floorplan check (run 34
+left the east strip a 15.07 um plain channel). Run 35 is the top's current
+layout, and its sign-off run is in ``scheat_dde_signoff.rst``. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
 
 Records

@@ -3,8 +3,7 @@ Top-level sign-off
 
 .. image:: scheat_dde_route.png
 
-The routed top (runs 27 to 31 of ``top_route.rst``, then the changes
-below) with the four lanes and the front end as hardened blocks. In the
+The routed top (run 35 of ``README.rst``, after the changes below) with the four lanes and the front end as hardened blocks. In the
 picture the lane scan is red, the output FIFO blue, the rest of the merge
 green, the pass-through's registers orange and the register file purple.
 
@@ -77,6 +76,8 @@ supply mesh and sources                                        VDD       VSS
 M8 and M9 1.6 um straps every 40 um, one point a bump           14.2%     10.2%
 the same every 20 um over the whole die, 16 um pads             7.8%      8.0%
 2.0 um straps every 10 um, 16 um pads                           5.8%      6.7%
+M7 every 5.4 um on the lanes' centre line, denser strips        2.50%     2.62%
+(fifth run, below)
 ============================================================= ========= =========
 
 The worst node is a lane's supply pin, or the north strip's rails, where
@@ -84,9 +85,9 @@ the 513 pass-through drivers sit. The deck allows M8 and M9 no wider than
 2 um, and sign-off counts M9 at about 0.4 ohm a square, so the lanes'
 current crosses many squares of thin metal between the bumps and the M7
 straps. Three meshes were tried, each judged by sign-off's IR check alone on
-the routed top. The best, 5.8% and 6.7%, stays open against the top's 2%.
-Closing it needs a thicker supply path than the kit's M8 and M9 give, or
-bumps closer together over the lanes, or less power in the lanes.
+the routed top. The best, 5.8% and 6.7%, stayed open against the top's 2%.
+This reading of the cause was wrong: the fifth run below found it in the
+lanes' own pins and in the edge strips.
 
 Third run, whole
 ----------------
@@ -118,23 +119,103 @@ pads still span the bar's 0.096 um, so M4.W.3 stays on the pending list::
 The next step is a via whose M4 pad is an odd multiple of M4's width, or
 supply bars joined from M5 with pads no taller than the cut's enclosure.
 
+Fifth run: where the drop was, and the RAM vias
+-----------------------------------------------
+
+The fourth run's voltage and current files (``ir/NET.voltage.csv`` and
+``NET.current.csv``) showed two places, neither of them the M8 and M9 mesh.
+
+First, sign-off draws each partition's whole current at one node per supply
+pin shape, in the middle of the pin, so on the partition's vertical centre
+line. Each lane M6 pin (0.288 um) took about 4.9 mA there, and the nearest
+top M7 strap stood 6.3 um away: 3.4 mA over 6.3 um of the lane's own pin is
+28 mV of the 41 mV read at every lane. Second, the top's own worst cells sat
+in the north strip over the west lanes, where the pass-through's flops and
+INVx11 drivers draw 4.2 mW in a band 5 um tall. Each M3 strap there reached
+M6 through one single-cut stack (41 ohm), and one stack carried 0.66 mA.
+
+Experiments on the fourth run's layout, with the same power and bumps, gave
+(drop on VDD / VSS, worst anywhere, and worst of the top's own cells):
+
+=========================================================== ============= ================
+top grid                                                     worst         top's own cells
+=========================================================== ============= ================
+as run (M3 10.8 um, M7 21.6 um)                              5.85 / 6.69%  39 / 45 mV
+M3 every 2.7 um, M7 every 10.8 um on the west lanes' centre  3.28 / 2.92%  14 / 15 mV
+the same with M7 every 5.4 um                                2.94 / 2.72%  12 / 12 mV
+M7 every 5.4 um, M3 5.4 um, lanes' pins cut into pieces      2.35 / 2.54%  16 / 18 mV
+=========================================================== ============= ================
+
+Extra M3 straps cannot stand over the pass-through's cells, which the
+placement's layer check rejects, and at 2.7 um one flop fits between two of
+them. So the strips got an M3 pair every 5.4 um and a second M6 strap of
+each net, the pass-through stages spread over ten rows (five for the
+inverters) instead of six and three, and the M7 straps went to 5.4 um, 0.608
+um wide, with a VSS and VDD pair astride the lanes' centre line. Both lane
+columns had to share that line, so the east column moved 1.944 um east; that
+left the east strip 13.99 um wide after the halo, its rows went, and the
+floorplan check failed it as a 15.07 um plain channel (run 34). Both columns
+then moved 0.972 um west instead (run 35).
+
+The RAM vias' M4 pads were cut from 0.096 um to 0.072 um, three M4 widths,
+inside the bar and on the M4 grid. The front end's whole run passed again
+(setup +38.5 ps, hold +13.0 ps, drop 0.64%), and a DRC of the whole front-end
+GDS with the deck's M4 width, spacing and V4 enclosure rules found nothing.
+
+The fifth whole run, on commit 2e7a00b (60 minutes, 38 of them in DRC), gave::
+
+    PASS  drc          3 of 3 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.5001 % (at most 2), 17.5 mV at u_lane2 (300.834, 200.697)
+            fail drop/VSS: 2.6179 % (at most 2), 18.3 mV at u_lane3 (300.834, 52.947)
+    PASS  levels       2 of 2 items passed
+    SIGNOFF OPEN scheat_dde (not signed off): 28 passed; open: ir
+
+Both worst nodes are the east lanes' pin middles, farther from a bump column
+than the west lanes' (14 um against 5). The top's own cells read at most
+13.5 mV on VDD and 13.7 mV on VSS (1.92% and 1.95%). Cutting the partitions'
+pins into 5.4 um pieces in a copy of their LEF, so that their current enters
+along the pins as their cells draw it, gives 1.32% and 1.47% on the same
+layout, power and bumps (``scripts/top_ir.py``); with the pins whole the same
+script reads 2.46% and 2.59%, close to sign-off's figures. The drop that
+remains over 2% is the partition's own pin resistance between the top's vias
+and the point where sign-off draws the current. The pending row now gives
+that as a fault of the command, with ``scripts/top_ir.py`` standing in.
+
+====================== ================= ================= =================
+fifth run              func SS / FF (ps) shift SS / FF     power, drop
+====================== ================= ================= =================
+setup                  +44.6 / +272.3    +376.8 / +621.3   303.9 mW
+hold                   +36.3 / +14.4     +36.3 / +14.4     2.50% / 2.62%
+====================== ================= ================= =================
+
+Port skew is 39.7 ps (19.4 ps before), within the clocks check.
+
 Flat timing
 -----------
 
-Flat timing of the routed top with the partitions' sign-off netlists and
-parasitics, each lane copy read by its instance path, passes in both modes
-at both corners:
+Flat timing of the routed top (fifth run) with the partitions' sign-off
+netlists and parasitics, each lane copy read by its instance path, passes in
+both modes at both corners. The worst setup path of the whole die is inside
+the front end:
 
 ====== ====== =========== ========= =====================================================
 mode   corner setup (ps)  hold (ps) worst path between partitions (setup / hold, ps)
 ====== ====== =========== ========= =====================================================
-func   SS     +37.6       +31.1     +180.1 / +195.4 (front end's lane bus into lane 3)
-func   FF     +275.2      +12.3     +491.9 / +86.0
-shift  SS     +421.4      +31.1
-shift  FF     +686.6      +12.3
+func   SS     +37.6       +31.1     +93.2 / +222.6 (front end's lane bus into lane 3)
+func   FF     +268.8      +12.3     +465.0 / +101.2
+shift  SS     +376.6      +31.1
+shift  FF     +621.3      +12.3
 ====== ====== =========== ========= =====================================================
 
-Against the partitions' own runs, every lane port keeps at least 2.0 ps of
-its budgeted slack flat. The front end has three ports below it, by at most
-3.9 ps (``scan_out[0]`` for setup at SS, ``pg_count[31]`` for hold at SS),
-with +107.3 ps and +73.4 ps of slack left flat.
+The partitions' port budgets hold less well than on the fourth run's layout.
+Flat setup slack at a port falls short of the slack that the partition's own
+run has there (60% of the period outside) on 150 front-end ports, by up to
+54.4 ps (``lane_dmin[41]``), and on 143 and 233 ports of lanes 2 and 3, by up
+to 77.0 ps (``drain_ready``); on the fourth run's layout every lane port kept
+2.0 ps and the front end missed by 3.9 ps at most. The lane bus into lane 3
+lost 87 ps against the fourth run (+180.1 ps). Flat slack at every partition
+port is still at least +77.3 ps at SS, more than the 39.5 ps that B0 takes
+from the period. The cause is not yet traced; the top's M7 straps, now every
+5.4 um, take about a quarter of its M7 tracks, and the top's own repair sees
+these paths with more than its 30 ps margin.

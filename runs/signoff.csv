@@ -62,18 +62,18 @@ scheat_dde,bench_values_per_cycle_w32,4.0015
 scheat_dde,bench_values_per_cycle_w64,4.0013
 scheat_dde,bench_values_per_cycle_w64_input,3.9022
 scheat_dde,bench_values_per_cycle_wide,4.0029
-scheat_dde,cell_area_um2,6279.36
+scheat_dde,cell_area_um2,7073.11
 scheat_dde,core_area_um2,96651.4
 scheat_dde,die_area_um2,98029.9
 scheat_dde,excepted_endpoints,694
 scheat_dde,exceptions,12
-scheat_dde,hold_slack_ns,0.013427
+scheat_dde,hold_slack_ns,0.014418
 scheat_dde,max_delays_ns,5.8
 scheat_dde,period_ns,0.9091
-scheat_dde,power_mw,302.796
-scheat_dde,setup_slack_ns,0.047222
+scheat_dde,power_mw,303.92
+scheat_dde,setup_slack_ns,0.044616
 scheat_dde,synth_cells,27443
 scheat_dde,throughput_share,1
 scheat_dde,throughput_share_w32,1.00038
 scheat_dde,timed_endpoints,39714
-scheat_dde,wire_length_um,678395
+scheat_dde,wire_length_um,679410
