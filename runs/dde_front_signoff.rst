@@ -116,3 +116,21 @@ entries, a lane's word credit never stands at exactly one with a write
 waiting, the prescan's tail state stuck on in its accept term, and a lost
 reset of the mover's ``last_valid`` (a hand-made copy of that fault is
 caught by the backlog run, so the drawn mutant differs from it).
+
+RAM via pads
+------------
+
+The top's DRC (which samples other windows than the front end's own run)
+found 1,562 markers of rule M4.W.3 on the vias that join the RAMs' 0.096 um
+M4 supply bars to the M5 straps: their M4 pads took the bar's height, an
+even multiple of M4's width. Arrays of the single-cut via kept that height.
+The floorplan step now replaces each such via with a copy whose M4 pad is
+0.072 um tall, on the M4 grid and inside the bar (``trim_via_pads`` in
+``flow/lib/power.tcl``; 13,392 vias). The deck's M4 width, spacing and V4
+enclosure rules, run over the whole front-end GDS, find nothing, and the
+top's fifth run passes DRC. The front end's whole run on the new layout
+(layout of commit 1b5aa47) gives the same figures as before::
+
+    PASS  ir           2 of 2 items passed, 595 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS dde_front: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
