@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of the top, with each partition's current spread along its supply pins.
-
-Sign-off's drop analysis draws a hardened partition's whole current at the
-middle of each of its supply pins. This check runs the same kind of
-analysis on the same layout, power and bumps, with each partition pin cut
-into pieces one top M7 strap pitch long, so that the current enters where
-the partition's cells draw it.
-"""
+"""Static drop of the top, with each partition's current spread along its supply pins."""
 
 import argparse
 import concurrent.futures
@@ -145,7 +138,7 @@ def worst_node(path, net, volts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/scheat_dde/signoff", help="the top's sign-off run")
     parser.add_argument("--def-file", default="build/scheat_dde/final/scheat_dde.def")
     parser.add_argument("--out", default="build/checks/top_ir")
@@ -162,6 +155,9 @@ def main():
 
     lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+    # Sign-off draws a partition's whole current at the middle of each of its
+    # supply pins. Here the pins are cut into pieces one top M7 pitch long, so
+    # the current enters along them, as the partition's cells draw it.
     partitions = []
     for macro in settings.get("macro", []):
         if "lef" not in macro:
