@@ -26,3 +26,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline, fixed at RTL freeze: 70.632 x 227.34 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16058

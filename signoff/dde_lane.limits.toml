@@ -27,3 +27,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline, fixed at RTL freeze: 138.24 x 91.26 um at 47% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12616

@@ -88,3 +88,14 @@ min = 0.9875
 figure = "throughput_share_w32"
 value = "bench_values_per_cycle_w32 / (4.0 * bench_lane_rate)"
 min = 0.96
+
+# Outline, fixed at RTL freeze: 387.072 x 253.26 um, about 1.6 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 98030
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7
