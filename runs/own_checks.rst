@@ -15,10 +15,13 @@ check                                bad input                                  
                                      a lane SPEF with one net left                    fails: 43.8% annotated, hold -3.7 ps at FF
                                      paths between partitions with two ``-through``   fails: the timer's warning breaks the report; the
                                      lists on one pin                                 query now takes the input pin alone
-``scripts/scan_chains.py``           a lane netlist with one SI pin cut               fails in the trace, and 4 of 16 chains in
-                                                                                      simulation against the good trace
+``scripts/scan_chains.py``           the top netlist with the first SI pin of chain   fails in the trace, and in simulation against
+                                     13 left open                                     the good trace: chain 13 reads X on all 1,865
+                                                                                      checked bits, the other 15 chains pass
+                                     a lane netlist with the first SI pin of its      fails in the trace, and in simulation chains
+                                     chain 0 left open                                0, 2, 4 and 6 read X on all 574 bits
                                      a lane netlist with two flops swapped between    fails in the trace, and 8 of 16 chains in
-                                     its chains                                       simulation
+                                     its chains                                       simulation, each fitting its neighbour's input
 ``tests/run_xcheck.sh``              the output FIFO's valid without reset            fails: ``m_axis_tvalid`` unknown for 4 cycles
                                      the bridge's ``pslverr`` without reset           fails: ``apb_pslverr`` unknown
                                      ``s_axis_tready`` undriven                       fails as the reset pin falls
@@ -49,9 +52,35 @@ partition supply pin is cut into pieces 5.4 um long, one top M7 pitch, so
 that a partition's current enters along its pins rather than at their
 middles. With the pins whole it reproduces sign-off's figures to 0.1%.
 
-The scan shift runs in the two-state simulator, which has no unknown
-value: an open scan input shows in the trace, and a random start state shows
-in the pattern comparison. The boundary-skew limit of 25 ps is the top's
-setup uncertainty on ``core_clk``, since the port budgets of both levels
-count from each level's own mean register arrival; it is our choice, not a
-limit of the specification.
+The scan shift runs in the four-state simulator on the routed netlists, with
+the kit's own cell models. Every flop starts at X, so the bench first shifts
+each chain's length in known bits and then checks at least 256 more on every
+chain (3,523 edges of ``core_clk`` and 338 of ``apb_clk``). A bit that reads X
+or Z counts as wrong. The script also fails when a chain shows no X while it
+fills, which would mean that the flops did not start unknown. An open scan
+input therefore fails in the simulation as well as in the trace.
+
+We ran it on the final netlists and on a copy of the top netlist with the
+first SI pin of chain 13 left open (``.SI()``), on three CPUs with three
+simulator threads, in about 1 GB each. The copy was run against the good
+netlists' trace (``--expect``), so that the trace did not stop it before the
+simulation.
+
+============================== =========== ======= ======= ======= ==========================================
+netlists                       read, trace build   run     total   result
+============================== =========== ======= ======= ======= ==========================================
+final                          6 s         2 s     4 s     12 s    PASS, 16 chains, 38,515 flops, 257 to
+                                                                   1,865 bits checked a chain
+top with chain 13's SI open    4 s         3 s     5 s     11 s    FAIL, chain 13 reads X on all 1,865
+                                                                   checked bits, the other 15 pass
+============================== =========== ======= ======= ======= ==========================================
+
+The failing run reported::
+
+    chain 13: 1659 flops traced, 1865 of 1865 bits wrong, first at bit 0 of scan_out[13] (read x, expected 1), 1865 unknown, no chain fits the outputs, FAIL
+    15 passed, 1 failed
+
+The boundary-skew limit of 25 ps is the top's setup uncertainty on
+``core_clk``, since the port budgets of both levels count from each level's
+own mean register arrival; it is our choice, not a limit of the
+specification.

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the routed netlists through every chain."""
+"""Four-state scan shift simulation of the routed netlists through every chain."""
 
 import argparse
 import json
 import os
 import pathlib
 import re
-import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -18,12 +18,12 @@ CELL_FILES = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-    "dff.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "empty.v",
 ]
-SEQUENTIAL = ROOT / "tb/scan/seq_cells.sv"
 MODELS = ROOT / "tb/models"
 BENCH = ROOT / "tb/scan/scan_shift_tb.sv"
+SIMULATOR = ROOT / "tools/simulate_netlist.sh"
 
 TOP = "scheat_dde"
 PARTITIONS = ["dde_front", "dde_lane"]
@@ -335,9 +335,6 @@ class Library:
             if not path.is_file():
                 raise ChainError(f"cell model missing: {path}")
             self.read(path)
-        if not SEQUENTIAL.is_file():
-            raise ChainError(f"cell model missing: {SEQUENTIAL}")
-        self.read(SEQUENTIAL)
         models = sorted(MODELS.glob("*.sv"))
         if not models:
             raise ChainError(f"no macro models in {MODELS}")
@@ -381,13 +378,16 @@ class Library:
 
 # Build and run
 
-def run_logged(command, log, timeout):
+def run_logged(command, log, timeout, environment=None):
     start = time.monotonic()
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                   env=environment, start_new_session=True)
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-            code = result.returncode
+            code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             code = None
     return code, time.monotonic() - start
 
@@ -401,9 +401,11 @@ def judge(log, expected):
     text = pathlib.Path(log).read_text(errors="replace")
     seen = {}
     problems = []
-    for match in re.finditer(r"^chain (\d+): (\d+) flops, (inverting|non-inverting), (\w+), (\d+) bits checked, pass$",
-                             text, re.M):
+    filling = {}
+    for match in re.finditer(r"^chain (\d+): (\d+) flops, (inverting|non-inverting), (\w+), "
+                             r"(\d+) unknown while filling, (\d+) bits checked, pass$", text, re.M):
         seen[int(match.group(1))] = (int(match.group(2)), match.group(3) == "inverting", match.group(4))
+        filling[int(match.group(1))] = int(match.group(5))
     failed = set()
     for match in re.finditer(r"^chain (\d+):.*FAIL$", text, re.M):
         failed.add(int(match.group(1)))
@@ -417,6 +419,9 @@ def judge(log, expected):
         elif seen[chain] != (item["flops"], item["inverting"], item["clock"]):
             problems.append(f"chain {chain}: bench reports {seen[chain]}, traced "
                             f"{(item['flops'], item['inverting'], item['clock'])}")
+        # An open scan input shows as X only where the flops start unknown.
+        elif item["flops"] > 1 and filling[chain] == 0:
+            problems.append(f"chain {chain}: no unknown output while filling, so the flops did not start at X")
     closing = re.search(r"^(\d+) passed, (\d+) failed$", text, re.M)
     if not closing:
         problems.append("the bench printed no closing count")
@@ -431,9 +436,9 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="take this level's netlist instead of build/LEVEL/final/LEVEL.v")
     parser.add_argument("--expect", help="chains.json of an earlier trace, used instead of tracing these netlists")
-    parser.add_argument("--seed", type=int, default=1, help="pattern and start-state seed")
+    parser.add_argument("--seed", type=int, default=1, help="pattern and simulator seed")
     parser.add_argument("--trace-only", action="store_true", help="trace and write the chain table only")
-    parser.add_argument("--jobs", type=int, default=4, help="build jobs")
+    parser.add_argument("--jobs", type=int, default=4, help="simulator threads")
     parser.add_argument("--timeout", type=int, default=1500, help="seconds for each of build and run")
     args = parser.parse_args()
 
@@ -450,12 +455,9 @@ def main():
 
     # netlists and models
     try:
-        missing = [str(path) for path in list(netlists.values()) + [BENCH] if not path.is_file()]
+        missing = [str(path) for path in list(netlists.values()) + [BENCH, SIMULATOR] if not path.is_file()]
         if missing:
             raise ChainError("missing: " + ", ".join(missing))
-        simulator = shutil.which("verilator")
-        if not simulator and not args.trace_only:
-            raise ChainError("verilator is not on PATH")
         stamps = {}
         for level, path in netlists.items():
             stamps[level] = (path.stat().st_mtime, path.stat().st_size)
@@ -505,39 +507,32 @@ def main():
         return 0
 
     # build
-    # The partitions are kept as modules of their own, so that the four lanes
-    # are converted once. Inlined, the conversion took about four times as long.
-    config = build / "partitions.vlt"
-    lines = [f"// Generated by {generator}", "`verilator_config"]
-    lines += [f'no_inline -module "{level}"' for level in PARTITIONS]
-    config.write_text("\n".join(lines) + "\n")
-    objects = build / "obj"
-    command = [simulator, "--binary", "--timing", "-j", str(args.jobs), "--top-module", "scan_shift_tb",
-               "--Mdir", str(objects), "--x-assign", "unique", "--x-initial", "unique",
-               "--timescale", "1ns/1ps", "-fno-dfg", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-               str(config), str(BENCH)]
-    command += [str(path) for path in library.files]
-    command += [str(netlists[level]) for level in PARTITIONS + [TOP]]
-    code, build_time = run_logged(command, build / "build.log", args.timeout)
+    files = build / "files.f"
+    lines = [f"// Generated by {generator}", str(BENCH)]
+    lines += [str(path) for path in library.files]
+    lines += [str(netlists[level]) for level in PARTITIONS + [TOP]]
+    files.write_text("\n".join(lines) + "\n")
+    environment = dict(os.environ, THREADS=str(args.jobs))
+    command = [str(SIMULATOR), "build", str(files), "scan_shift_tb"]
+    code, build_time = run_logged(command, build / "build.log", args.timeout, environment)
     print(f"build: {build_time:.0f} s")
     if code != 0:
         print(tail(build / "build.log"))
         print("FAIL: the bench did not build" + (" (time-out)" if code is None else ""))
         return 1
 
-    # Layouts may be rewritten while the bench builds, and the trace would
-    # then no longer match the simulated netlist.
+    # run
+    # Layouts may be rewritten by another run meanwhile, and the trace would
+    # then no longer match the simulated netlist. The run reads them again,
+    # so they are compared after it.
+    command = [str(SIMULATOR), "run", str(files), "scan_shift_tb", str(args.seed),
+               f"+expect={table}", f"+seed={args.seed}"]
+    code, run_time = run_logged(command, build / "run.log", args.timeout, environment)
+    print(f"run: {run_time:.0f} s")
     for level, path in netlists.items():
         if not path.is_file() or (path.stat().st_mtime, path.stat().st_size) != stamps[level]:
-            print(f"FAIL: {path} changed during the build")
+            print(f"FAIL: {path} changed during the simulation")
             return 1
-
-    # run
-    command = [str(objects / "Vscan_shift_tb"), f"+expect={table}", f"+seed={args.seed}",
-               "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    code, run_time = run_logged(command, build / "run.log", args.timeout)
-    print(f"run: {run_time:.0f} s")
     print(tail(build / "run.log", CHAINS + 5))
     problems = judge(build / "run.log", expected)
     if code != 0:

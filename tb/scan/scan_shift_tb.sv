@@ -116,26 +116,38 @@ module scan_shift_tb;
   // shift and compare
   // Each clock domain drives and samples its chains at its own falling edge,
   // half a period away from the shifting edge. After c rising edges a chain
-  // of n flops shows the bit shifted in at edge c - n + 1.
+  // of n flops shows the bit shifted in at edge c - n + 1. The flops start
+  // unknown, so a chain's first n - 1 outputs are X and are only counted.
   int edges [CLOCKS];
   int last_edge [CLOCKS];
   bit running = 1'b0;
-  bit observed [CHAINS][$];
+  logic observed [CHAINS][$];
+  int filling_unknowns [CHAINS];
   int checked [CHAINS];
   int mismatches [CHAINS];
   int unknowns [CHAINS];
   int first_mismatch [CHAINS];
+  logic first_read [CHAINS];
+  bit first_expected [CHAINS];
 
   function automatic void step(int clock);
+    bit expected;
     edges[clock]++;
     for (int k = 0; k < CHAINS; k++) begin
       if (clock_of[k] != clock) continue;
-      if ($isunknown(scan_out[k])) unknowns[k]++;
       observed[k].push_back(scan_out[k]);
-      if (edges[clock] >= length[k]) begin
+      if (edges[clock] < length[k]) begin
+        if ($isunknown(scan_out[k])) filling_unknowns[k]++;
+      end else begin
+        expected = pattern(k, edges[clock] - length[k]) ^ inverting[k];
         checked[k]++;
-        if (scan_out[k] !== (pattern(k, edges[clock] - length[k]) ^ inverting[k])) begin
-          if (mismatches[k] == 0) first_mismatch[k] = edges[clock];
+        if ($isunknown(scan_out[k])) unknowns[k]++;
+        if (scan_out[k] !== expected) begin
+          if (mismatches[k] == 0) begin
+            first_mismatch[k] = edges[clock] - length[k];
+            first_read[k] = scan_out[k];
+            first_expected[k] = expected;
+          end
           mismatches[k]++;
         end
       end
@@ -161,7 +173,7 @@ module scan_shift_tb;
           bit fits;
           fits = 1'b1;
           for (int cycle = delay; cycle <= total && fits; cycle++) begin
-            fits = observed[chain][cycle - 1] == (pattern(input_chain, cycle - delay) ^ bit'(polarity));
+            fits = observed[chain][cycle - 1] === (pattern(input_chain, cycle - delay) ^ bit'(polarity));
           end
           if (fits) begin
             source = input_chain;
@@ -190,19 +202,23 @@ module scan_shift_tb;
     int source;
     bit flipped;
     string fit;
+    string first;
     for (int k = 0; k < CHAINS; k++) begin
-      if (mismatches[k] == 0 && unknowns[k] == 0 && checked[k] >= MARGIN) begin
+      if (mismatches[k] == 0 && checked[k] >= MARGIN) begin
         passed++;
-        $display("chain %0d: %0d flops, %s, %s, %0d bits checked, pass", k, length[k], polarity(inverting[k]),
-                 clock_name[clock_of[k]], checked[k]);
+        $display("chain %0d: %0d flops, %s, %s, %0d unknown while filling, %0d bits checked, pass", k, length[k],
+                 polarity(inverting[k]), clock_name[clock_of[k]], filling_unknowns[k], checked[k]);
         continue;
       end
       failed++;
       fitted = fitted_length(k, source, flipped);
       fit = "no chain fits the outputs";
       if (fitted >= 0) fit = $sformatf("outputs fit %0d flops from scan_in[%0d], %s", fitted, source, polarity(flipped));
-      $display("chain %0d: %0d flops traced, %0d of %0d bits wrong from edge %0d, %0d unknown, %s, FAIL",
-               k, length[k], mismatches[k], checked[k], first_mismatch[k], unknowns[k], fit);
+      first = "";
+      if (mismatches[k] > 0) first = $sformatf(", first at bit %0d of scan_out[%0d] (read %b, expected %b)",
+                                              first_mismatch[k], k, first_read[k], first_expected[k]);
+      $display("chain %0d: %0d flops traced, %0d of %0d bits wrong%s, %0d unknown, %s, FAIL",
+               k, length[k], mismatches[k], checked[k], first, unknowns[k], fit);
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scan shift failed on %0d chains", failed);
