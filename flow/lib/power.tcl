@@ -109,7 +109,7 @@ proc trim_via_pads {layer_name} {
 
 # Top grid: rails and M3 and M6 straps where the top has its own cells, M7
 # straps over everything to reach the partitions' M6 pins, and an M8 and M9
-# mesh under the 40 um bump grid over the whole die. The partitions' M5 straps
+# mesh under the bump grid over the whole die. The partitions' M5 straps
 # join the rails with a via stack at every row, whose M4 pads took a third
 # of M4's tracks in their gcell column, and the spine's east-west traffic
 # overflowed in just those columns. The top's M3 straps take the rails
@@ -124,7 +124,7 @@ proc trim_via_pads {layer_name} {
 # centre line (supply_centre), on which both lane columns fall to within
 # 0.02 um. The front end's centre is 0.4 um from a VSS strap.
 proc top_grid {} {
-  global supply_centre strip_bands
+  global supply_centre supply_pitch strip_bands
   supply_connections
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -141,12 +141,21 @@ proc top_grid {} {
   set m7_offset [expr {fmod($supply_centre - 0.464 - $core_left, $m7_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.32 -pitch $m7_pitch -offset $m7_offset
   # The bumps stand on every fourth crossing of each net's M8 and M9
-  # straps, 40 um apart. With straps only under the bumps, the drop reached
-  # 10% on VSS, and 14% on VDD in the north band that its last strap left
-  # out; at a 20 um pitch it was 8%. The straps now stand every 10 um from
-  # one edge to the other, as wide as the deck allows wide metal to be.
+  # straps. With straps only under the bumps, the drop reached 10% on VSS,
+  # and 14% on VDD in the north band that its last strap left out; at a
+  # 20 um pitch it was 8%. The straps stand from one edge to the other, as
+  # wide as the deck allows wide metal to be.
+  # Sign-off draws each lane's current at the middle of its supply pins, on
+  # the lane's centre line. With M9 pairs every 10 um the west lanes' line
+  # lay 2.6 um from a bump column and the east lanes' 14 um, since the lane
+  # columns stand 3.5 bump pitches apart. The M9 pitch is now a sixteenth
+  # of the lane columns' spacing, with a VSS and VDD pair astride both
+  # centre lines, so that every fourth pair (35.1 um) carries bumps over
+  # both lane columns alike.
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
+  set m9_pitch [expr {$supply_pitch / 16}]
+  set m9_offset [expr {fmod($supply_centre - 1.8 - $core_left, $m9_pitch)}]
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M3}
   # one row of cuts on minimum-width M4 and M5: at full size the stack's
@@ -162,6 +171,10 @@ proc top_grid {} {
   pdngen
   check_centre_strap VSS M7 [expr {$supply_centre - 0.464}]
   check_centre_strap VDD M7 [expr {$supply_centre + 0.464}]
+  foreach centre [list $supply_centre [expr {$supply_centre + $supply_pitch}]] {
+    check_centre_strap VSS M9 [expr {$centre - 1.8}]
+    check_centre_strap VDD M9 [expr {$centre + 1.8}]
+  }
   foreach {bottom top} $strip_bands {
     add_strip_straps $bottom $top $m3_pitch 5.4
     add_strip_m6 $bottom $top 1.792

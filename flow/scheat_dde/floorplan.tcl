@@ -47,6 +47,7 @@ source $platform/openRoad/make_tracks.tcl
 set west_column 91.332
 set east_column [expr {$west_column + 138.24 + 2.142}]
 set supply_centre [expr {$west_column + 138.24 / 2}]
+set supply_pitch [expr {$east_column - $west_column}]
 set south_row 6.48
 set lane_height 91.26
 set spine_bottom [expr {$south_row + $lane_height}]
