@@ -1,6 +1,7 @@
 # dde_front, functional mode at 1.10 GHz
 set period 909.1
 set scan_shift 0
+source [file join [file dirname [info script]] dde_front_budgets.sdc]
 source [file join [file dirname [info script]] partition.sdc]
 
 # macros have a typical view only

@@ -1,6 +1,7 @@
 # dde_front, scan shift at 100 MHz
 set period 10000
 set scan_shift 1
+source [file join [file dirname [info script]] dde_front_budgets.sdc]
 source [file join [file dirname [info script]] partition.sdc]
 
 # macros have a typical view only

@@ -1,5 +1,5 @@
 # Partition constraints shared by dde_lane and dde_front. The mode file sets
-# period (ps) and scan_shift before sourcing this one.
+# period (ps), scan_shift and the budget table before sourcing this one.
 
 # core clock
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -29,16 +29,34 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Partition ports
-# Every port is registered on both sides, so the top's wire between the two
-# registers gets most of the cycle. We leave 40% of the period inside the
-# partition (clock-to-output or input wire and setup, about 120 ps at SS) and
-# count the other 60% as external: at 909.1 ps that is 545 ps, which covers
-# the top's clock-to-output, 300 um of buffered wire (about 250 ps) and the
-# capturing register's setup. rst_n comes from the top's reset_sync
-# register and is timed like any other input.
+# Every port is registered on both sides. In functional mode the budget
+# table that the mode file reads gives each interface's delay outside the
+# partition, in ns and the same at either clock; the partition's own path
+# gets the rest of the cycle. In scan shift the top gives each of its own
+# ports 40% of the period, so every partition port counts 60% as outside.
+# The least delay outside is taken as zero, so the partition holds its own
+# hold margin at every port.
 set outside [at_mean_arrival core_clk]
-set external [expr {0.6 * $period}]
-set_input_delay {*}$outside -max $external [concat $data_inputs [get_ports rst_n]]
-set_input_delay {*}$outside -min 0 [concat $data_inputs [get_ports rst_n]]
-set_output_delay {*}$outside -max $external [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set budgeted {}
+foreach {names direction external} $budgets {
+  if {$scan_shift} { set external [expr {0.6 * $period / 1000.0}] }
+  foreach name $names {
+    set ports [get_ports -quiet $name]
+    if {![llength $ports]} { error "budget for $name: no such port" }
+    foreach port $ports {
+      if {[get_property $port direction] ne $direction} { error "budget for $name: [get_full_name $port] is not an $direction" }
+      lappend budgeted [get_full_name $port]
+    }
+    if {$direction eq "input"} {
+      set_input_delay {*}$outside -max [expr {$external * 1000.0}] $ports
+      set_input_delay {*}$outside -min 0 $ports
+    } else {
+      set_output_delay {*}$outside -max [expr {$external * 1000.0}] $ports
+      set_output_delay {*}$outside -min 0 $ports
+    }
+  }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ne "core_clk" && $name ni $budgeted} { error "port $name has no budget" }
+}

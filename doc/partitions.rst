@@ -250,6 +250,76 @@ that increment is lost. A read returns the value before that cycle's increment.
 ERR_STATUS bits are set when the page's end event is taken by the merge, and a
 write of 1 in the same cycle as a set leaves the bit set.
 
+Port budgets
+------------
+
+A partition is closed against budgets at its ports, so that its own sign-off
+stands for the paths that cross its edge. A budget is the delay outside the
+partition, counted from the partition's mean clock arrival, and it is set per
+interface in nanoseconds. The figures are the same at A0 and B0. They are
+fixed in ``constraints/dde_lane_budgets.sdc`` and
+``constraints/dde_front_budgets.sdc``, and the partitions' sign-off
+configurations hold the same figures as limits.
+
+A path across an edge has three parts: the driving register's path (clock
+to output, the output inverter or buffer, and the offset of its clock from
+the mean), the top's part (wire, repeaters and any top logic) and the
+receiving register's path (input buffer, hold padding and setup). At B0 the
+three get 869.6 - 25 = 844.6 ps together. An output's budget is the top's
+part plus the receiver's, and an input's is the driver's plus the top's
+part. What the budget leaves of the 844.6 ps is the partition's own share,
+and at A0 that share is 39.5 ps longer.
+
+A partition's own register path takes 0.16 to 0.22 ns at SS: about 90 ps
+of clock to output and 50 ps of output buffer, or an input buffer, about
+50 ps of hold padding and the setup time. Each share below is at least
+0.22 ns. The top's part follows from the floorplan. The lane bus runs up to
+330 um from the front end's east edge to lane 3, the credits the same way
+back. Totals, bases and drains run from the lanes' inner edges to the scan
+and the merge in the spine. The page input crosses the west strip behind the
+top's 0.40 ns port budget.
+
+=========================== ============================================ ========= =========== ==================== ====================================================
+interface                   ports                                        direction budget (ns) own share at B0 (ns) outside the partition
+=========================== ============================================ ========= =========== ==================== ====================================================
+lane bus                    lane ``in_*`` data and descriptor inputs     in        0.58        0.26                 front end's register path, top wire to the lane
+                                                                                                                    (0.32)
+lane bus                    front ``lane_*`` outputs                     out       0.58        0.26                 top wire (0.32), lane's register path
+word and descriptor credits lane ``in_wcredit``, ``in_dcredit``          out       0.56        0.28                 top wire (0.28), front end's register path
+word and descriptor credits front ``lane_wcredit``, ``lane_dcredit``     in        0.56        0.28                 lane's register path, top wire (0.28)
+totals                      ``tot_valid``, ``tot_sum``, ``tot_first``    out       0.56        0.28                 wire to the scan, its queue's write enable, setup
+total credit                ``tot_credit``                               in        0.50        0.34                 the scan's take decision, wire
+bases                       ``base_valid``, ``base_value``               in        0.50        0.34                 the scan's output register, wire
+base credit                 ``base_credit``                              out       0.50        0.34                 wire, the scan's credit counter
+drain ready                 ``drain_ready``                              out       0.62        0.22                 wire, the merge's grant decision, grant register
+drain beats                 ``drain_valid``                              out       0.56        0.28                 wire, the merge's beat select, output FIFO register
+drain data                  ``drain_data``                               out       0.54        0.30                 wire, the merge's multiplexer, merge register
+drain grant                 ``drain_grant``                              in        0.50        0.34                 grant register, wire
+page events                 ``pg_*``, ``fv_valid``                       out       0.50        0.34                 wire, the page and first-value queues
+page event credits          ``pg_credit``, ``fv_credit``                 in        0.40        0.44                 the queue's take decision, wire
+page input                  ``s_axis_tdata``, ``tkeep``, ``tuser``,      in        0.56        0.28                 port budget (0.40), enable gate, wire across the
+                            ``tlast``, ``tvalid``                                                                   west strip
+page input ready            ``s_axis_tready``                            out       0.52        0.32                 gate, wire, port budget (0.40)
+reset                       ``rst_n``                                    in        0.40        0.44                 the top's reset copy register, wire
+scan                        ``scan_in``, ``scan_en``                     in        0.60        0.24                 previous chain's register path or test port, wire
+scan                        ``scan_out``                                 out       0.60        0.24                 wire, next chain's first stage or test port
+=========================== ============================================ ========= =========== ==================== ====================================================
+
+The reset copies are the top's per-block reset registers, one for each
+partition. The APB bridge's request and acknowledge do not reach a partition.
+They cross between the top's two clocks behind their synchronizers, and the
+top's constraints bound each to 0.80 ns into its first stage, a figure that
+also holds at B0.
+
+The least delay outside is taken as zero at every port, so each partition
+keeps its own hold margin. In scan shift the top gives each of its ports 40%
+of the 10 ns period, so every partition port counts 60% of the period as
+outside in that mode. The flat timing script compares each port's slack in
+the flat analysis with its slack in the partition's own session, and fails
+where the top's part of a path takes more than the budget leaves it. The
+run record of the top's sign-off gives the worst figure on each side of
+every interface.
+
 Scan chains
 -----------
 

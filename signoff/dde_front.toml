@@ -6,16 +6,85 @@ synth = "build/dde_front/synth/netlist.v"
 def = "build/dde_front/final/dde_front.def"
 gds = "build/dde_front/final/dde_front.gds"
 
-# Partition port budgets: every port is registered on both sides, and the
-# top's wire between the two registers gets 60% of the period
+# Partition port budgets: in functional mode the delay outside the
+# partition at each interface, in ns, the same at both clocks (partition
+# interfaces document); in scan shift 60% of the period at every port
 [[timing.port]]
 name = ["core_clk", "rst_n"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = ["lane_wdata", "lane_wvalid", "lane_dvalid", "lane_dmin", "lane_dwidth", "lane_dcount", "lane_dstart", "lane_dint64", "lane_dfirst"]
+modes = ["func"]
+output_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["lane_wcredit", "lane_dcredit"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["pg_valid", "pg_end", "pg_first", "pg_count", "pg_err", "pg_good"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fv_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["pg_credit", "fv_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["s_axis_tdata", "s_axis_tkeep", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["s_axis_tready"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_L"

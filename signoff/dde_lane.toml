@@ -6,16 +6,106 @@ synth = "build/dde_lane/synth/netlist.v"
 def = "build/dde_lane/final/dde_lane.def"
 gds = "build/dde_lane/final/dde_lane.gds"
 
-# Partition port budgets: every port is registered on both sides, and the
-# top's wire between the two registers gets 60% of the period
+# Partition port budgets: in functional mode the delay outside the
+# partition at each interface, in ns, the same at both clocks (partition
+# interfaces document); in scan shift 60% of the period at every port
 [[timing.port]]
 name = ["core_clk", "rst_n"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = ["in_wdata", "in_wvalid", "in_dvalid", "in_dmin", "in_dwidth", "in_dcount", "in_dstart", "in_dint64", "in_dfirst"]
+modes = ["func"]
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["in_wcredit", "in_dcredit"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tot_valid", "tot_sum", "tot_first"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tot_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["base_valid", "base_value"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["base_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["drain_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.62]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["drain_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["drain_data"]
+modes = ["func"]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["drain_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_L"

@@ -13,8 +13,11 @@ set scan_edge right
 # upper RAMs meet. With M3 to M6 at 0.15, 4 tracks stayed over on M6 at the
 # east column's west edge, where every wire from the west column's pins
 # climbs to M6, the only horizontal layer over the RAMs. M6 carries 20% of
-# its capacity overall and gets 0.05.
-set layer_adjustments {M2 0.25 M3-M5 0.15 M6 0.05}
+# its capacity overall and gets 0.05. With the port budgets per interface,
+# repair buffers of the lane bus gathered in front of its first pins and
+# took M5 one track over 3 um inside the east edge (M5 carries 36%), so M5
+# gets 0.10.
+set layer_adjustments {M2 0.25 M3-M4 0.15 M5 0.10 M6 0.05}
 
 # The staging RAMs draw 4 mW each through the M5 straps over their M4 bars,
 # three of them at the core's pitch, more than a lane's register files did

@@ -11,7 +11,10 @@ set scan_edge bottom
 # The result RAMs' 521 pins each leave their channel southward. At the
 # stock 0.25 the channel's mouth overflowed by 2 tracks on M6, and by one on
 # M5 with M6 eased, while M5 and M6 carry under 25% overall. Both get 0.15.
-set layer_adjustments {M2-M4 0.25 M5-M6 0.15}
+# With the port budgets per interface, repair buffers on the drain path
+# took the mouth of the east RAM's channel one M3 track over (M3 carries
+# 36% overall), so M3 gets 0.20.
+set layer_adjustments {M2 0.25 M3 0.20 M4 0.25 M5-M6 0.15}
 
 # Register files get M5 supply straps at 1.08 um, for IR drop. Straps of
 # 0.216 um left the lower file's pin corner a vertical track short at
