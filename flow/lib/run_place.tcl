@@ -46,7 +46,7 @@ foreach port $case_free_ports {
   }
 }
 read_constraints constraints/${level}_func.sdc
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

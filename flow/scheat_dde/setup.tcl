@@ -15,6 +15,13 @@ set scan_ports {
   apb_clk {{scan_in[15] scan_out[15]}}
 }
 set macro_halo 1.08
+# The top's repairs time a path between partitions with the partitions'
+# own delays, which lie well inside their budgets, so such a path met the
+# cycle while the top's wire took up to 77 ps more than its share. With
+# 200 ps in hand placement's repair took the lane bus's worst path to lane
+# 3 from +131 to +209 ps and drain_ready's from +112 to +205 ps, with 150
+# fewer buffers.
+set setup_margin 200
 set scan_edge bottom
 # Global-route reserve: the stock quarter on M2 and M3, which carry the pin
 # access, and a tenth above, where the spine's east-west traffic runs. At a
