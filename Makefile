@@ -164,18 +164,21 @@ $(foreach level,$(LEVELS),$(eval $(call global_route_rules,$(level))))
 # Each level's whole sign-off run on its final layout, the partitions
 # before the top, whose levels check reads their verdicts.
 SIGNOFF_JOBS ?= $(THREADS)
+# --record renews runs/signoff.csv from the runs
+SIGNOFF_FLAGS ?=
 .PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
 signoff-dde_lane: $(BUILD)/dde_lane/final.done $(BUILD)/dde_lane/views/dde_lane.lef
 signoff-dde_front: $(BUILD)/dde_front/final.done $(BUILD)/dde_front/views/dde_front.lef
 signoff-scheat_dde: signoff-dde_lane signoff-dde_front $(BUILD)/scheat_dde/final.done
 $(foreach l,$(LEVELS),signoff-$(l)):
-	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out $(BUILD)/$(patsubst signoff-%,%,$@)/signoff -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out $(BUILD)/$(patsubst signoff-%,%,$@)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks: floorplan and scan targets, clock slew and the
 # partition boundaries' skew, flat timing on the sign-off runs' netlists and
 # parasitics, the four-state reset check, a shift through every scan
-# chain of the final netlists, and the top's static drop with the
-# partitions' current spread along their pins
+# chain of the final netlists, the top's static drop with the
+# partitions' current spread along their pins, and each rail's drop
+# through the hierarchy
 .PHONY: checks
 checks:
 	$(PYTHON) scripts/check_floorplan.py dde_lane $(BUILD)/dde_lane/place.def
@@ -188,6 +191,7 @@ checks:
 	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py
 	$(PYTHON) scripts/top_ir.py --signoff $(BUILD)/scheat_dde/signoff \
 	  --def-file $(BUILD)/scheat_dde/final/scheat_dde.def --out $(BUILD)/checks/top_ir
+	$(PYTHON) scripts/rail_drop.py --build $(BUILD)
 
 signoff: $(foreach l,$(LEVELS),signoff-$(l))
 	$(MAKE) checks
@@ -195,7 +199,8 @@ signoff: $(foreach l,$(LEVELS),signoff-$(l))
 # The top's supply sources for sign-off, from its final supply mesh
 .PHONY: bump-sources
 bump-sources: $(BUILD)/scheat_dde/final.done
-	$(PYTHON) scripts/bump_sources.py $(BUILD)/scheat_dde/final/scheat_dde.def signoff/scheat_dde.bumps.toml
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/scheat_dde/final/scheat_dde.def signoff/scheat_dde.bumps.toml \
+	  --align $(BUILD)/dde_lane/views/dde_lane.lef
 
 # Hand-off views of every level: GDS, abstract LEF, Liberty, netlist and
 # SPEF for each corner, and the SDC of each mode

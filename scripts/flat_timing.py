@@ -458,7 +458,8 @@ def main():
     # port budgets
     say()
     say("Port budgets: slack at each partition port in the partition's own session (budget) and flat")
-    say("worst = worst flat slack, margin = least (flat - budget) and its port, below = ports with a margin under zero")
+    say("worst = worst flat slack, margin = least (flat - budget) and its port, below = ports with a margin under zero;")
+    say("a setup margin under zero fails: the top's side of the path takes more than the partition's budget")
     say(f"{'':<28} {'-' * 14} setup {'-' * 23}  {'-' * 14} hold {'-' * 24}")
     say(f"{'mode':<6} {'corner':<6} {'copy':<8} {'ports':>5} {'worst':>7} {'margin':>7} {'below':>5} {'port':<22} "
         f"{'worst':>7} {'margin':>7} {'below':>5} port")
@@ -498,6 +499,18 @@ def main():
                     worst_margin = min(compared[check])
                     below = sum(1 for entry in compared[check] if entry[0] < 0)
                     cells.append(f"{worst_flat[1]:>7.1f} {worst_margin[0]:>7.1f} {below:>5} {worst_margin[2]:<22}")
+                    # A setup margin under zero is a top side that takes more
+                    # than the partition's budget. The hold budget is zero
+                    # outside, which the boundary skew between the levels'
+                    # mean clock arrivals can undercut by a few ps while flat
+                    # hold is met, so hold margins are shown and noted only.
+                    if below and check == "setup":
+                        faults.append(f"flat {mode} {corner}: at {below} ports of {instance} the top's side takes more "
+                                      f"than {module}'s budget, {instance}/{worst_margin[2]} by {-worst_margin[0]:.1f} ps")
+                    elif below:
+                        notes.append(f"flat {mode} {corner}: {below} ports of {instance} are faster outside than the "
+                                     f"zero hold budget, {instance}/{worst_margin[2]} by {-worst_margin[0]:.1f} ps "
+                                     f"(flat hold there {worst_margin[1]:.1f} ps)")
                 say(f"{mode:<6} {corner:<6} {instance:<8} {len(compared['setup']):>5} {cells[0]} {cells[1].rstrip()}")
             (out / f"ports_{mode}_{corner}.tsv").write_text("\n".join(rows) + "\n")
 
