@@ -15,6 +15,9 @@ check                                bad input                                  
                                      a lane SPEF with one net left                    fails: 43.8% annotated, hold -3.7 ps at FF
                                      paths between partitions with two ``-through``   fails: the timer's warning breaks the report; the
                                      lists on one pin                                 query now takes the input pin alone
+                                     the top's SPEF with every resistance four times  fails: at FF, with flat setup at +164.0 ps, the
+                                     its value                                        top's side takes more than the budget at 6 ports
+                                                                                      (``u_lane2/in_wdata[23]`` by 50.3 ps)
 ``scripts/scan_chains.py``           the top netlist with the first SI pin of chain   fails in the trace, and in simulation against
                                      13 left open                                     the good trace: chain 13 reads X on all 1,865
                                                                                       checked bits, the other 15 chains pass
@@ -37,6 +40,8 @@ check                                bad input                                  
 ``scripts/stream_gds.py``            the top streamed without the lanes' LEF          fails: two lanes out of the die, two overlapping
 ``scripts/top_ir.py``                the partitions' supply pins left whole           fails: 2.51% on VDD and 2.61% on VSS, at the
                                      (``--whole-pins``), as sign-off takes them       east lanes' pin middles, against 2%
+``scripts/rail_drop.py``             a copy of the top's report with VDD at 2.657%    fails: VDD 3.296% through the front end, over 3%
+                                     in place of 1.657%
 ==================================== ================================================ ==================================================
 
 The floorplan check also caught a real fault: run 34 moved the east lane
