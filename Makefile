@@ -23,8 +23,8 @@ ECO_LIB := $(STEP_LIB) flow/lib/run_eco.tcl flow/lib/dont_use.tcl
 FINAL_LIB := $(STEP_LIB) flow/lib/run_final.tcl flow/lib/clock.tcl scripts/stream_gds.py
 VIEWS_LIB := $(STEP_LIB) flow/lib/run_views.tcl
 
-SDC_dde_lane := constraints/dde_lane_func.sdc constraints/dde_lane_shift.sdc constraints/partition.sdc
-SDC_dde_front := constraints/dde_front_func.sdc constraints/dde_front_shift.sdc constraints/partition.sdc
+SDC_dde_lane := constraints/dde_lane_func.sdc constraints/dde_lane_shift.sdc constraints/dde_lane_budgets.sdc constraints/partition.sdc
+SDC_dde_front := constraints/dde_front_func.sdc constraints/dde_front_shift.sdc constraints/dde_front_budgets.sdc constraints/partition.sdc
 SDC_scheat_dde := constraints/scheat_dde_func.sdc constraints/scheat_dde_shift.sdc constraints/scheat_dde.sdc
 
 # The top is synthesized with the partitions as black boxes and placed
