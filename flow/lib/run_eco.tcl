@@ -7,6 +7,10 @@ source flow/lib/setup.tcl
 set eco_sdc constraints/${level}_func.sdc
 set eco_setup_margin 0
 set eco_hold_margin 0
+# the most slew that a kept net may read here against Liberty's 320 ps,
+# and the buffer that halves its wire
+set eco_kept_slew 256.0
+set eco_kept_buffer BUFx8_ASAP7_75t_R
 source flow/$level/eco.tcl
 if {[info exists ::env(ECO_SDC)]} { set eco_sdc $::env(ECO_SDC) }
 
@@ -31,9 +35,38 @@ set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# Slew on kept nets
+# Repair leaves dont_touch nets alone, such as the top's pass-through
+# wires, each an INVx11 driving 250 um of M7. Sign-off's extraction reads
+# their far ends about 16% slower than ours, and one wire that the router
+# had taken down to M5 and M3 across the spine passed the 320 ps limit
+# there (349.5 ps against 302 ps here). A kept net whose far end reads over
+# eco_kept_slew gets one buffer half way to its load. repair_design with
+# that much slew in hand put 2,894 buffers on 2,871 nets, most of them
+# never near the limit, and the incremental route overflowed.
+set freed {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+  set worst 0
+  set far {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set far $pin
+    }
+  }
+  if {$worst > $eco_kept_slew} { lappend freed [list $net $worst $far] }
+}
+foreach item $freed {
+  lassign $item net worst far
+  puts [format "kept net %s reads %.1f ps of slew, over %.1f" [$net getName] $worst $eco_kept_slew]
+}
+
 # Extraction drops the router's patches from the database, so an ECO
 # without repairs copies the routed database as it is.
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $freed]} {
   puts "nothing to repair; the routed database passes unchanged"
   report_stage eco
   file copy -force $build/route.odb $build/eco.odb
@@ -47,6 +80,27 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   }
   remove_fillers
   global_route -start_incremental
+  foreach item $freed {
+    lassign $item net worst pin
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend driver $iterm }
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $driver] != 1 || [llength $loads] != 1} {
+      error "kept net [$net getName] over the slew has [llength $driver] drivers and [llength $loads] loads"
+    }
+    set from [[[lindex $driver 0] getInst] getBBox]
+    set to [[[lindex $loads 0] getInst] getBBox]
+    set x [expr {([$from xMin] + [$to xMin]) / 2000.0}]
+    set y [expr {([$from yMin] + [$to yMin]) / 2000.0}]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $eco_kept_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name kept_slew -net_name kept_slew]
+    puts [format "kept net %s: %s at (%.1f, %.1f)" [$net getName] [$buffer getName] $x $y]
+    $net setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
