@@ -249,3 +249,6 @@ clean-build:
 .PHONY: test
 test:
 	bash tests/run_all.sh
+
+# B0 timing ECO, its views and sign-off
+include flow/b0.mk
