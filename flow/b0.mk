@@ -81,3 +81,42 @@ b0-counts: $(foreach l,$(LEVELS),b0-$(l))
 	  --out $(B0)/counts.rst
 
 b0: b0-counts $(foreach l,$(LEVELS),b0-views-$(l))
+
+# Hand-off views of B0, beside A0's: GDS, LEF, Liberty and SPEF for each
+# corner, the netlist, and the SDC of each mode with the B0 period
+HANDOFF_B0 := $(HANDOFF)/b0
+SDC_HANDOFF_B0_dde_lane := constraints/dde_lane_func_b0.sdc constraints/dde_lane_shift.sdc constraints/dde_lane_budgets.sdc constraints/partition.sdc
+SDC_HANDOFF_B0_dde_front := constraints/dde_front_func_b0.sdc constraints/dde_front_shift.sdc constraints/dde_front_budgets.sdc constraints/partition.sdc
+SDC_HANDOFF_B0_scheat_dde := constraints/scheat_dde_func_b0.sdc constraints/scheat_dde_shift.sdc constraints/scheat_dde.sdc
+.PHONY: handoff-b0 $(foreach l,$(LEVELS),handoff-b0-$(l))
+define b0_handoff_rules
+handoff-b0-$(1): $(B0)/$(1)/final.done $(B0)/$(1)/views/$(1).lef
+	rm -rf $(HANDOFF_B0)/$(1) && mkdir -p $(HANDOFF_B0)/$(1)
+	cp $(B0)/$(1)/final/$(1).gds $(B0)/$(1)/final/$(1).v $(B0)/$(1)/views/$(1).lef $(HANDOFF_B0)/$(1)/
+	$$(foreach c,$(CORNER_NAMES),cp $(B0)/$(1)/views/$(1)_$$(c).lib $(B0)/$(1)/views/$(1)_$$(c).spef $(HANDOFF_B0)/$(1)/ &&) true
+	cp $$(SDC_HANDOFF_B0_$(1)) $(HANDOFF_B0)/$(1)/
+	cd $(HANDOFF_B0)/$(1) && sha256sum * > SHA256SUMS
+endef
+$(foreach level,$(LEVELS),$(eval $(call b0_handoff_rules,$(level))))
+handoff-b0: $(foreach l,$(LEVELS),handoff-b0-$(l))
+
+# The project's own checks on the B0 layouts, with the B0 configurations,
+# writing under $(B0)/checks
+# B0 has no placement step, so the floorplan and scan targets are held on
+# the final DEF, whose utilization also counts the clock tree and the
+# repair buffers.
+.PHONY: checks-b0
+checks-b0:
+	$(PYTHON) scripts/check_floorplan.py dde_lane $(B0)/dde_lane/final/dde_lane.def
+	$(PYTHON) scripts/check_floorplan.py dde_front $(B0)/dde_front/final/dde_front.def
+	$(PYTHON) scripts/check_floorplan.py scheat_dde $(B0)/scheat_dde/final/scheat_dde.def \
+	  --lef $(B0)/dde_lane/views/dde_lane.lef --lef $(B0)/dde_front/views/dde_front.lef
+	CPUS=$(CPUS) $(PYTHON) scripts/clock_checks.py --revision b0 --threads $(THREADS) --build $(BUILD) \
+	  --out $(B0)/checks/clock
+	BUILD=$(BUILD) CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --revision b0 --cpus $(CPUS) --threads $(THREADS) \
+	  --out $(B0)/checks/flat
+	@echo "four-state reset check: not run for B0, because it simulates the RTL, which B0 shares with A0 (make checks runs it)"
+	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py --build $(B0)/checks/scan \
+	  $(foreach l,$(LEVELS),--netlist $(l)=$(B0)/$(l)/final/$(l).v)
+	$(PYTHON) scripts/top_ir.py --revision b0 --build $(BUILD) --out $(B0)/checks/top_ir
+	$(PYTHON) scripts/rail_drop.py --build $(B0)

@@ -25,13 +25,17 @@ CROSSINGS = {
 }
 SESSION_SECONDS = 1800
 
+# configuration suffix and layout folder under the build folder
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0")}
+
 
 class Fault(Exception):
     pass
 
 
-def configuration(level):
-    with open(ROOT / f"signoff/{level}.toml", "rb") as file:
+def configuration(level, revision):
+    suffix, _ = REVISIONS[revision]
+    with open(ROOT / f"signoff/{level}{suffix}.toml", "rb") as file:
         settings = tomllib.load(file)
     with open(ROOT / settings["design"]) as file:
         design = json.load(file)
@@ -200,7 +204,7 @@ def parse_session(out, flat):
 # Inputs
 
 def input_paths(arguments, levels):
-    build = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
+    build = pathlib.Path(os.environ.get("BUILD", ROOT / "build")) / REVISIONS[arguments.revision][1]
     netlists = {}
     parasitics = {}
     for level in levels:
@@ -249,12 +253,16 @@ def main():
                         help="take LEVEL's netlist and SPEF from the flow's final stage instead of its sign-off run")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL[:CORNER]=PATH")
-    parser.add_argument("--out", default=str(ROOT / "build/flat"))
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
+                        help="b0 reads the levels' B0 configurations and the layouts under BUILD/b0")
+    parser.add_argument("--out", help="default build/flat, or build/b0/flat for B0")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--cpus", default=os.environ.get("CPUS", tools_setting("CPUS", "0-7")))
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
+    if arguments.out is None:
+        arguments.out = str(ROOT / "build" / REVISIONS[arguments.revision][1] / "flat")
     out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     for old in list(out.glob("ports_*.tsv")) + [out / "summary.txt"]:
@@ -277,13 +285,13 @@ def main():
         return 1 if faults else 0
 
     # configuration
-    top_settings, top_design = configuration(TOP)
+    top_settings, top_design = configuration(TOP, arguments.revision)
     partitions = [macro["name"] for macro in top_settings.get("macro", []) if "lib" in macro]
     levels = [TOP] + partitions
     settings = {TOP: top_settings}
     designs = {TOP: top_design}
     for level in partitions:
-        settings[level], designs[level] = configuration(level)
+        settings[level], designs[level] = configuration(level, arguments.revision)
     memories = set()
     for level in levels:
         memories.update(macro["name"] for macro in settings[level].get("macro", []) if "lib" not in macro and "lef" not in macro)
@@ -299,7 +307,10 @@ def main():
         return finish()
 
     # inputs
-    say(f"Flat timing of {TOP}, {', '.join(CORNERS)}, modes {', '.join(modes[TOP])}")
+    say(f"Flat timing of {TOP} {arguments.revision.upper()}, {', '.join(CORNERS)}, modes {', '.join(modes[TOP])}")
+    for level in levels:
+        say(f"  {level:<11} modes " + ", ".join(f"{mode} {' '.join(show(pathlib.Path(sdc)) for sdc in files)}"
+                                               for mode, files in modes[level].items()))
     for level in levels:
         say(f"  {level:<11} netlist {show(netlists[level])}")
         for corner in CORNERS:

@@ -7,6 +7,7 @@ import json
 import os
 import pathlib
 import re
+import string
 import subprocess
 import sys
 import tomllib
@@ -16,6 +17,8 @@ TOP = "scheat_dde"
 NETS = ["VDD", "VSS"]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 SESSION_SECONDS = 1800
+# configuration suffix and layout folder under the build folder
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0")}
 
 
 class Fault(Exception):
@@ -25,6 +28,15 @@ class Fault(Exception):
 def load_toml(path):
     with open(path, "rb") as file:
         return tomllib.load(file)
+
+
+def included(settings, table, key):
+    """The first value of table.key among the configuration's included files, which sign-off reads in order."""
+    for name in settings.get("include", []):
+        value = load_toml(ROOT / name).get(table, {}).get(key)
+        if value is not None:
+            return value
+    raise Fault(f"no included file of the top's configuration sets {table}.{key}")
 
 
 def tcl_list(items):
@@ -76,7 +88,7 @@ def sign_off_ir_settings(signoff):
     return dict(zip(values[0::2], (float(value) for value in values[1::2]))), float(volts.group(1))
 
 
-def instance_power(signoff, partitions):
+def instance_power(signoff, reports):
     table = signoff / "power/instances.tsv"
     if not table.exists():
         raise Fault(f"{table} is missing")
@@ -89,8 +101,8 @@ def instance_power(signoff, partitions):
         if len(fields) != 6:
             raise Fault(f"{table}: unparsed line {row!r}")
         name, cell, total = fields[0], fields[1], float(fields[5])
-        if cell in partitions:
-            report = ROOT / f"build/{cell}/signoff/report.json"
+        if cell in reports:
+            report = reports[cell]
             if not report.exists():
                 raise Fault(f"{report} is missing")
             figures = json.loads(report.read_text()).get("figures", {})
@@ -139,31 +151,51 @@ def worst_node(path, net, volts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", default="build/scheat_dde/signoff", help="the top's sign-off run")
-    parser.add_argument("--def-file", default="build/scheat_dde/final/scheat_dde.def")
-    parser.add_argument("--out", default="build/checks/top_ir")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
+                        help="b0 reads the top's B0 configuration, and by default its layout and sign-off run")
+    parser.add_argument("--build", default="build", help="build folder, the $build of the configuration")
+    parser.add_argument("--signoff", help="the top's sign-off run, default BUILD[/b0]/scheat_dde/signoff")
+    parser.add_argument("--def-file", help="default BUILD[/b0]/scheat_dde/final/scheat_dde.def")
+    parser.add_argument("--out", help="default build/checks/top_ir, or build/b0/checks/top_ir for B0")
     parser.add_argument("--piece-um", type=float, default=5.4, help="length of a supply pin piece")
     parser.add_argument("--whole-pins", action="store_true", help="leave the partitions' pins whole")
     arguments = parser.parse_args()
+    suffix, tree = REVISIONS[arguments.revision]
+    layouts = pathlib.Path(arguments.build) / tree
+    arguments.signoff = arguments.signoff or str(layouts / TOP / "signoff")
+    arguments.def_file = arguments.def_file or str(layouts / TOP / "final" / f"{TOP}.def")
+    arguments.out = arguments.out or str(pathlib.Path("build") / tree / "checks/top_ir")
 
     signoff = ROOT / arguments.signoff
     out = ROOT / arguments.out
     out.mkdir(parents=True, exist_ok=True)
-    settings = load_toml(ROOT / f"signoff/{TOP}.toml")
-    limit = load_toml(ROOT / f"signoff/{TOP}.limits.toml")["limits"]["ir_drop_pct"]
-    bumps = load_toml(ROOT / f"signoff/{TOP}.bumps.toml")["power"]["sources"]
+    configuration = ROOT / f"signoff/{TOP}{suffix}.toml"
+    settings = load_toml(configuration)
+    variables = dict(settings.get("vars", {}), build=arguments.build)
+
+    def expand(text):
+        try:
+            return string.Template(text).substitute(variables)
+        except (KeyError, ValueError) as error:
+            raise Fault(f"{configuration}: {text} names an unknown variable ({error})")
+
+    limit = included(settings, "limits", "ir_drop_pct")
+    bumps = included(settings, "power", "sources")
+    print(f"{configuration.relative_to(ROOT)}: layout {arguments.def_file}, sign-off run {arguments.signoff}")
 
     lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
     # Sign-off draws a partition's whole current at the middle of each of its
     # supply pins. Here the pins are cut into pieces one top M7 pitch long, so
     # the current enters along them, as the partition's cells draw it.
-    partitions = []
+    reports = {}
     for macro in settings.get("macro", []):
         if "lef" not in macro:
             continue
-        partitions.append(macro["name"])
-        source = ROOT / macro["lef"]
+        if "report" not in macro:
+            raise Fault(f"{configuration}: partition {macro['name']} names no sign-off report")
+        reports[macro["name"]] = ROOT / expand(macro["report"])
+        source = ROOT / expand(macro["lef"])
         if arguments.whole_pins:
             lefs.append(source)
             continue
@@ -174,7 +206,7 @@ def main():
         print(f"{macro['name']}: supply pins in {pieces} pieces of at most {arguments.piece_um} um")
 
     resistance, volts = sign_off_ir_settings(signoff)
-    power = instance_power(signoff, partitions)
+    power = instance_power(signoff, reports)
     print(f"{len(power)} instances draw {sum(power.values()) * 1000:.1f} mW at {volts} V")
 
     results = {}
