@@ -193,8 +193,11 @@ checks:
 	  --def-file $(BUILD)/scheat_dde/final/scheat_dde.def --out $(BUILD)/checks/top_ir
 	$(PYTHON) scripts/rail_drop.py --build $(BUILD)
 
-signoff: $(foreach l,$(LEVELS),signoff-$(l))
+# Both revisions: A0's sign-off runs, B0's ECO and sign-off runs on them,
+# then the project's own checks of each (B0's rules are in flow/b0.mk)
+signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde
 	$(MAKE) checks
+	$(MAKE) checks-b0
 
 # The top's supply sources for sign-off, from its final supply mesh
 .PHONY: bump-sources

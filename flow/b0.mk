@@ -99,6 +99,7 @@ handoff-b0-$(1): $(B0)/$(1)/final.done $(B0)/$(1)/views/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call b0_handoff_rules,$(level))))
 handoff-b0: $(foreach l,$(LEVELS),handoff-b0-$(l))
+handoff: handoff-b0
 
 # The project's own checks on the B0 layouts, with the B0 configurations,
 # writing under $(B0)/checks
