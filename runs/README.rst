@@ -48,6 +48,12 @@ to GDS (``dde_front_signoff.rst``)             dde_front    final         +52.4 
 RAM vias with 0.072 um M4 pads                 dde_front    final         +31.1      0          \+13.5  0          0        4,885, 70.6 x 227.3
 34, M7 every 5.4 um on the lanes' centre line  scheat_dde   final         +61.3      0          \+13.1  0          0        not kept, 387.1 x 253.3
 35, both lane columns 0.972 um west            scheat_dde   final         +33.6      0          \+14.2  0          0        7,235, 387.1 x 253.3
+36, budgets per interface, 200 ps top margin   scheat_dde   final         +122.1     0          \+14.2  0          0        6,656, 387.1 x 253.3
+clean build a33fdb1 (``clean_signoff``)        dde_lane     final         +68.1      0          \+13.1  0          0        4,019, 138.2 x 91.3
+clean build a33fdb1                            dde_front    final         +32.5      0          \+12.6  0          0        4,975, 70.6 x 227.3
+37, clean build a33fdb1                        scheat_dde   final         +94.6      0          \+14.1  0          0        6,237, 387.1 x 253.3
+38, clean build 8c95b0c (A0, netlist freeze)   scheat_dde   final         +94.6      0          \+14.1  0          0        6,238, 387.1 x 253.3
+B0 ECO on 8c95b0c (``b0_eco``)                 dde_front    final (B0)    +10.9      0          \+12.9  0          0        not kept, 70.6 x 227.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -55,8 +61,13 @@ are on the final database's extraction, hold at FF. Runs 28 to 30 were made
 in a scratch build folder from the committed flow of their time. Run 6's WNS
 and TNS are from placement, those of runs 7 to 20 from the global routes (run 7's placement read -270.5 ps and -162.1 ns, run 14's
 -11.0 ps and -0.011 ns). Runs 11 and 34 fail the floorplan check (run 34
-left the east strip a 15.07 um plain channel). Run 35 is the top's current
-layout, and its sign-off run is in ``scheat_dde_signoff.rst``. Runs 1 to 5 of the top used
+left the east strip a 15.07 um plain channel). Run 36 was built in a
+scratch folder on partitions closed on the first draft of the per-interface
+budgets. Runs 37 and 38 come from clean checkouts (``clean_signoff.rst``),
+and the partitions of both builds are byte for byte the same. Run 38 is the
+frozen A0 layout, and differs from 37 by the ECO stage's six pass-through
+buffers. The B0 row is at 869.6 ps, in the stage's own timing; the lane and
+the top needed no B0 change. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
 
 Records
@@ -75,4 +86,6 @@ record                      decided
 ``dde_front_signoff.rst``   the front end's clock tree, route, IR drop and sign-off
 ``top_route.rst``           runs 15 to 27: the top from 80 tracks over to a clean route
 ``scheat_dde_signoff.rst``  the top's sign-off runs, the pass-through's slew, IR drop
+``clean_signoff.rst``       the clean-checkout runs of A0, the pass-through slew fix
+``b0_eco.rst``              the B0 timing ECO and its change counts
 =========================== ==========================================================

@@ -38,8 +38,9 @@ check                                bad input                                  
                                      the lane's placement with every RVT cell as      fails: SLVT share 88.6% over 25%
                                      SLVT
 ``scripts/stream_gds.py``            the top streamed without the lanes' LEF          fails: two lanes out of the die, two overlapping
-``scripts/top_ir.py``                the partitions' supply pins left whole           fails: 2.51% on VDD and 2.61% on VSS, at the
-                                     (``--whole-pins``), as sign-off takes them       east lanes' pin middles, against 2%
+``scripts/top_ir.py``                the partitions' supply pins left whole           fails on the fifth run's grid: 2.51% on VDD and
+                                     (``--whole-pins``), as sign-off takes them       2.61% on VSS, at the east lanes' pin middles,
+                                                                                      against 2%
 ``scripts/rail_drop.py``             a copy of the top's report with VDD at 2.657%    fails: VDD 3.296% through the front end, over 3%
                                      in place of 1.657%
 ==================================== ================================================ ==================================================
@@ -48,14 +49,18 @@ The floorplan check also caught a real fault: run 34 moved the east lane
 column alone, and the east strip, 13.99 um wide after the halo, lost its rows
 and became a 15.07 um plain channel.
 
-``scripts/top_ir.py`` stands in for sign-off's drop analysis at the top
-(pending row ``scheat_dde:ir``). It runs OpenROAD's static analysis on the
+``scripts/top_ir.py`` stood in for sign-off's drop analysis at the top
+while the drop was open, and stays as a second view of the top's grid. It
+runs OpenROAD's static analysis on the
 top's final DEF with sign-off's per-instance power, the partitions' power
 from their own runs, the bumps of ``signoff/scheat_dde.bumps.toml`` and the
 layer resistances that the sign-off run used, and changes one thing: each
 partition supply pin is cut into pieces 5.4 um long, one top M7 pitch, so
 that a partition's current enters along its pins rather than at their
-middles. With the pins whole it reproduces sign-off's figures to 0.1%.
+middles. With the pins whole it reproduced sign-off's figures to 0.1% on the
+fifth run's grid. ``scripts/rail_drop.py`` adds the top's drop, as sign-off
+reads it, to the worst partition's on each rail, against the specification's
+3% for the whole hierarchy, which no single run of the command measures.
 
 The scan shift runs in the four-state simulator on the routed netlists, with
 the kit's own cell models. Every flop starts at X, so the bench first shifts

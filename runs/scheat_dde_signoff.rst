@@ -219,3 +219,131 @@ port is still at least +77.3 ps at SS, more than the 39.5 ps that B0 takes
 from the period. The cause is not yet traced; the top's M7 straps, now every
 5.4 um, take about a quarter of its M7 tracks, and the top's own repair sees
 these paths with more than its 30 ps margin.
+
+Sixth run: the drop, the port budgets and the clean build
+---------------------------------------------------------
+
+The drop
+~~~~~~~~
+
+The fifth run's files put its worst nodes at the east lanes' pin middles,
+where sign-off draws their current. The west lanes drew theirs there too and
+passed. Their centre line (x = 160.45 um) lay 2.6 um from a VSS bump column
+and 6.2 um from a VDD one, and the east lanes' line (300.83 um) 17.8 and 14.2
+um, because the M9 pairs stood every 10 um with bumps on every fourth, and
+the lane columns stand 140.38 um apart, three and a half bump pitches. So the
+excess followed the top's bump plan, and the reason given in the pending row
+did not stand.
+
+The M9 pairs now stand every 8.774 um, a sixteenth of the lane columns'
+spacing, with a VSS and VDD pair 1.8 um either side of both centre lines, and
+the bumps sit on every fourth pair (35.1 um apart across the die, 40 um down
+it as before). ``scripts/bump_sources.py`` takes the column phase from the
+lanes' placed centre lines and fails if any lane has no bump column within
+2.5 um of its line. The feed has 550 points a net instead of 500. Sign-off's
+``ir`` check alone (``--only ir``) on the routed top, with the fifth run's
+partitions and power, read:
+
+=============================================== ================ ================ ===================================
+top grid                                        VDD              VSS              worst node
+=============================================== ================ ================ ===================================
+fifth run (M9 pairs every 10 um, bumps 40 um)   2.50% (17.5 mV)  2.62% (18.3 mV)  east lanes' pin middles
+M9 pairs astride both lane columns, bumps 35.1  1.66% (11.6 mV)  1.67% (11.7 mV)  a spine clock buffer (VDD), a
+um                                                                                north-strip cell (VSS)
+=============================================== ================ ================ ===================================
+
+The worst nodes are now the top's own cells, so this was the one attempt
+made. The lanes' 0.288 um M6 pins were left as they are: with an M7 pair
+0.46 um either side of the pin middle, the current leaves the pin almost
+where it is drawn. The power was read at sign-off's power corner (TT): a
+lane's 58.0 mW is 44.4 mW of macros, 3.4 mW of clock and 0.78 mW of
+leakage, so LVT leakage off the critical paths could take off less than 1
+mW a lane. Note that the macros' 44.4 mW holds the RAM models' own Liberty
+power (30.4 mW) with the specification's IR figure (14 mW) added to it, as
+the limits' per-macro figure is counted on top of each instance's power.
+``scripts/rail_drop.py`` adds the top's drop to the worst partition's on each
+rail against the specification's 3%. ``scripts/top_ir.py`` still runs in
+``make checks`` as a second view of the same grid, with the partitions'
+current spread along their pins.
+
+The port budgets
+~~~~~~~~~~~~~~~~
+
+The worst port of the fifth run, ``u_lane3/in_wdata[33]``, was read flat path
+by path. The front end took 232 ps from its clock pin to its output pin (a
+flop, an INVx1 driving 11.9 fF at 152 ps of slew, the output buffer), the
+top 352 ps and lane 3 113 ps (input buffer and a hold buffer). The top's
+part ran 270 um east along the spine through nine BUFx2 to BUFx4 repeaters
+about 30 um apart. Its route is straight on M6 from the front end to above
+lane 3 (no detour round the M7 straps, which it never meets until it turns
+down to the pin), so the wire itself was not at fault but its buffering was.
+The top's repair times such a path with the partitions' real delays, which
+lie well inside their budgets, and so it stopped at its 30 ps margin while
+the top's part was well over its 60% share.
+
+The top now repairs with 200 ps in hand. Placement alone, on the same
+global placement, read (worst slack through each group of partition pins,
+partitions by their views):
+
+==================================== ============= ==============
+pins                                 30 ps margin  200 ps margin
+==================================== ============= ==============
+lane bus into lane 3                 +130.9        +209.0
+lane bus into lane 2                 +139.6        +217.9
+``drain_ready`` of the lanes         +112.3        +204.6
+``tot_valid`` of the lanes           +186.9        +248.7
+front end's descriptor outputs       +174.5        +234.9
+top buffers                          9,370         9,224
+==================================== ============= ==============
+
+Two other settings, tried on the same placement, did little: replanning
+every net's buffers in repair (``-pre_placement``: +138.0 on the lane bus)
+and wire estimates from M4 and M5 (+103.2). The budgets themselves went from
+a blanket 60% of the period to one figure per interface in ns, derived for
+B0 in the partition interfaces document (section *Port budgets*). The
+partitions were closed again on them. Their new repairs crowded one gcell
+each: the mouth of the east result RAM's pin channel in the lane (one M3
+track over; M3 now takes a 0.20 reserve) and the front end's east edge in
+front of the lane bus's first pins (one M5 track; M5 0.10). The flat timing
+script now fails where the top's part of a path takes more than its budget
+leaves it.
+
+On the clean build of commit 8c95b0c (run record *Sign-off from a clean
+checkout*) every partition port keeps its budget flat, in both modes at both
+corners. The least setup margins (flat slack less the partition's own):
+
+================= ================ ================ ===============================
+copy              fifth run (60%)  8c95b0c          worst port
+================= ================ ================ ===============================
+``u_front``       -54.4 ps         +44.4 ps         ``scan_out[0]``
+``u_lane0``       -55.2 ps         +64.8 ps         ``scan_out[1]``
+``u_lane1``       -27.5 ps         +66.4 ps         ``scan_out[0]``
+``u_lane2``       -73.6 ps         +85.9 ps         ``in_wdata[39]``
+``u_lane3``       -77.0 ps         +93.9 ps         ``in_wdata[87]``
+================= ================ ================ ===============================
+
+Per interface, at SS in func, the worst partition share and the worst top
+share of that build against each budget, and what the partition's share
+leaves at B0 (844.6 ps less the budget):
+
+====================== ======== ================ ================ ===============
+interface              budget   partition share  top share        partition's
+                                at A0, worst     at A0, worst     margin at B0
+====================== ======== ================ ================ ===============
+lane bus, front out    0.58 ns  244.4 ps         481.7 ps         +20.2 ps
+lane bus, lane in      0.58 ns  200.0 ps         494.1 ps         +64.6 ps
+credits, lane out      0.56 ns  171.4 ps         437.3 ps         +113.2 ps
+totals                 0.56 ns  223.2 ps         413.5 ps         +61.4 ps
+drain ready            0.62 ns  147.9 ps         484.6 ps         +76.7 ps
+drain beats            0.56 ns  163.3 ps         492.8 ps         +121.3 ps
+drain data             0.54 ns  208.0 ps         390.8 ps         +96.6 ps
+page input             0.56 ns  244.7 ps         479.1 ps         +39.9 ps
+page events            0.50 ns  247.7 ps         421.6 ps         +96.9 ps
+front end scan out     0.60 ns  225.7 ps         555.5 ps         +18.9 ps
+====================== ======== ================ ================ ===============
+
+A share here is read from the slacks: the partition's share is the period
+less the setup uncertainty, the budget and the partition's own slack, and
+the top's share is the budget less the flat margin. The top's share of a
+path between partitions counts the other partition's register path too.
+

@@ -12,18 +12,18 @@ dde_front,bench_values_per_cycle_w32,4.0015
 dde_front,bench_values_per_cycle_w64,4.0013
 dde_front,bench_values_per_cycle_w64_input,3.9022
 dde_front,bench_values_per_cycle_wide,4.0029
-dde_front,cell_area_um2,4790.65
+dde_front,cell_area_um2,4880.84
 dde_front,core_area_um2,15418.5
 dde_front,die_area_um2,16057.5
 dde_front,excepted_endpoints,0
 dde_front,exceptions,1
-dde_front,hold_slack_ns,0.012984
+dde_front,hold_slack_ns,0.012624
 dde_front,period_ns,0.9091
-dde_front,power_mw,44.2212
-dde_front,setup_slack_ns,0.038525
-dde_front,synth_cells,24450
+dde_front,power_mw,44.5528
+dde_front,setup_slack_ns,0.036862
+dde_front,synth_cells,25265
 dde_front,timed_endpoints,28190
-dde_front,wire_length_um,231987
+dde_front,wire_length_um,273592
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
@@ -37,18 +37,18 @@ dde_lane,bench_values_per_cycle_w32,4.0015
 dde_lane,bench_values_per_cycle_w64,4.0013
 dde_lane,bench_values_per_cycle_w64_input,3.9022
 dde_lane,bench_values_per_cycle_wide,4.0029
-dde_lane,cell_area_um2,3912.6
+dde_lane,cell_area_um2,3972.47
 dde_lane,core_area_um2,12124.7
 dde_lane,die_area_um2,12615.8
 dde_lane,excepted_endpoints,0
 dde_lane,exceptions,1
-dde_lane,hold_slack_ns,0.012304
+dde_lane,hold_slack_ns,0.012356
 dde_lane,period_ns,0.9091
-dde_lane,power_mw,58.0449
-dde_lane,setup_slack_ns,0.062541
-dde_lane,synth_cells,19697
+dde_lane,power_mw,58.0617
+dde_lane,setup_slack_ns,0.073247
+dde_lane,synth_cells,19883
 dde_lane,timed_endpoints,26454
-dde_lane,wire_length_um,181065
+dde_lane,wire_length_um,178753
 scheat_dde,bench_cycles,12730
 scheat_dde,bench_input_bus_wide,5.2967
 scheat_dde,bench_lane_rate,1
@@ -62,18 +62,19 @@ scheat_dde,bench_values_per_cycle_w32,4.0015
 scheat_dde,bench_values_per_cycle_w64,4.0013
 scheat_dde,bench_values_per_cycle_w64_input,3.9022
 scheat_dde,bench_values_per_cycle_wide,4.0029
-scheat_dde,cell_area_um2,7073.11
+scheat_dde,cell_area_um2,6075.84
 scheat_dde,core_area_um2,96651.4
 scheat_dde,die_area_um2,98029.9
+scheat_dde,die_aspect_ratio,1.52836
 scheat_dde,excepted_endpoints,694
 scheat_dde,exceptions,12
-scheat_dde,hold_slack_ns,0.014418
+scheat_dde,hold_slack_ns,0.012903
 scheat_dde,max_delays_ns,5.8
 scheat_dde,period_ns,0.9091
-scheat_dde,power_mw,303.92
-scheat_dde,setup_slack_ns,0.044616
+scheat_dde,power_mw,302.714
+scheat_dde,setup_slack_ns,0.101482
 scheat_dde,synth_cells,27443
 scheat_dde,throughput_share,1
 scheat_dde,throughput_share_w32,1.00038
 scheat_dde,timed_endpoints,39714
-scheat_dde,wire_length_um,679410
+scheat_dde,wire_length_um,682928
