@@ -9,4 +9,5 @@ Scheat-DDE is a four-lane Parquet DELTA_BINARY_PACKED decoder in ASAP7.
    spec
    interface
    partitions
+   integration
    design_review

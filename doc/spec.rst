@@ -718,12 +718,17 @@ partitions strap their rails with M5 every 5.4 um. The top uses M3 straps every
 10.8 um instead, joined to M6 by single-row via stacks where they cross, since
 the M5 straps' via stacks at every row took the M4 tracks of exactly the gcells
 in which the spine's east-west wires overflowed. The top adds M8 and M9 over the
-whole die, 2 um straps of each net every 10 um, fed from bumps on a 40 um grid
-(16 um pads where a net's M9 and M8 straps cross), and reaches the partitions'
-M6 straps through M7 straps, 0.608 um wide, a VSS and VDD pair every 5.4 um.
-One pair stands astride the lanes' vertical centre line, because sign-off's
+whole die, 2 um straps of each net, and reaches the partitions' M6 straps
+through M7 straps, 0.608 um wide, a VSS and VDD pair every 5.4 um. Sign-off's
 drop analysis draws a partition's current at the middle of each of its supply
-pins. The edge strips, where the pass-through's 1,026 flops and 513 INVx11
+pins, which lies on the partition's vertical centre line, so the grid is
+drawn against the two lane columns' centre lines, 140.38 um apart. One M7
+pair stands astride the west column's line and falls on the east one's to
+within 0.02 um. The M9 pairs stand every 8.774 um, a sixteenth of that
+spacing, with a pair astride both lines, and the M8 pairs every 10 um. The
+bumps (16 um pads) sit on every fourth crossing of a net's M9 and M8 pairs,
+35.1 um by 40 um, so that every lane has a bump column of each net 1.8 um
+from its centre line. The edge strips, where the pass-through's 1,026 flops and 513 INVx11
 sit, have an M3 strap pair every 5.4 um and two M6 straps of each net, since
 their cells reach M6 only through single-cut stacks.
 
@@ -743,10 +748,11 @@ pins are on the same tree as the registers around them, so a macro's access is
 timed against the registers that launch and capture it. Each partition's
 insertion delay, measured at its ``core_clk`` pin, is a target for the top's
 tree, which delays its own registers to match so that registers on both sides of
-a partition port are clocked together. The partitions' mean register insertion
-delays are 153.9 ps (lane) and 172.7 ps (front end) at SS, and 92.3 ps and
-103.6 ps at FF, and the top's registers come 328.6 ps and 201.8 ps after the
-clock pin. The top's tree reads them from the partitions' timing views
+a partition port are clocked together. On run 35's layout the partitions'
+mean register insertion delays were 153.9 ps (lane) and 172.7 ps (front end)
+at SS, and 92.3 ps and 103.6 ps at FF, and the top's registers came 328.6 ps
+and 201.8 ps after the clock pin (310.3 ps and 187.2 ps on the frozen A0
+layout). The top's tree reads them from the partitions' timing views
 and brings each partition's registers within 25 ps, the clock uncertainty, of
 the top's own (own clock check, run record *The project's own checks*). ``apb_clk`` has a small tree of its own
 in the top, for the bridge and the APB chain.
@@ -765,13 +771,22 @@ only a typical view, so their timing takes a 10% derate. They give data 240 ps
 after the clock with the derate, and need about 50 ps of hold at every pin, so
 their outputs are registered before any logic and their inputs get hold buffers.
 
-A0 is built for B0. The flow repairs setup with a 30 ps margin and keeps SLVT
-under 10% of the cells at each level, so the B0 ECO starts about 10 ps from
-closure at most (the period shrinks by 39.5 ps). The limit of 25% SLVT at
+A0 is built for B0. The partitions' flows repair setup with a 30 ps margin
+and keep SLVT under 10% of the cells, so the B0 ECO starts about 10 ps from
+closure at most (the period shrinks by 39.5 ps). The top repairs with 200 ps
+in hand, because it times a path between partitions with the partitions' own
+delays, which lie inside their budgets, and its part of the path must still
+fit the budgets of the partition interfaces document. The limit of 25% SLVT at
 every level holds in both revisions, and the port budgets are fixed in
 nanoseconds, so they still hold at 0.8696 ns.
 
-After netlist freeze the RTL, the floorplan, the pins, the macros, the partition
-budgets and the clock tree stay as they are. The B0 ECO may resize cells, swap
+Netlist freeze is declared at commit 8c95b0c, whose ``make signoff`` from a
+clean checkout passed at every level (run record *Sign-off from a clean
+checkout*). The A0 routed databases that ``make`` rebuilds from that commit,
+and that the B0 ECO starts from, are ``build/dde_lane/final/dde_lane.odb``,
+``build/dde_front/final/dde_front.odb`` and
+``build/scheat_dde/final/scheat_dde.odb``, each with its DEF, netlist, SPEF
+and GDS beside it. After netlist freeze the RTL, the floorplan, the pins, the
+macros, the partition budgets and the clock tree stay as they are. The B0 ECO may resize cells, swap
 their Vt and add buffers. At each level it may move at most 3% of the standard
 cells and add or resize at most 5%, and it adds or removes no flop.
