@@ -116,6 +116,11 @@ output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# The bench takes the core clock's period from +period_ns, first match
+# first; sign-off adds A0's from the design file after these.
+[power]
+workload = "test=workload +period_ns=0.8696"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dde_lane_func_b0.sdc"]

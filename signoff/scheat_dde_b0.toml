@@ -14,6 +14,11 @@ synth = "$build/scheat_dde/synth/netlist.v"
 def = "$build/b0/scheat_dde/final/scheat_dde.def"
 gds = "$build/b0/scheat_dde/final/scheat_dde.gds"
 
+# The bench takes the core clock's period from +period_ns, first match
+# first; sign-off adds A0's from the design file after these.
+[power]
+workload = "test=workload +period_ns=0.8696"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/scheat_dde_func_b0.sdc"]
