@@ -69,19 +69,20 @@ The partitions' layouts and reports are those of the first run, byte for
 byte. The top's differs by the six buffers, and its electrical check passed.
 The project's own checks on this build:
 
-======================================= =================================================================
-check                                   result
-======================================= =================================================================
-floorplan and scan targets              PASS at every level
-clock slew and boundary skew            PASS
-flat timing (``scripts/flat_timing.py``) PASS: func +36.8 ps setup at SS (inside the front end), +12.6 ps
-                                        hold at FF; shift +555.4 / +12.6 ps; every partition port within
-                                        its budget, least setup margin +44.4 ps (``u_front/scan_out[0]``)
-four-state reset check                  PASS
-scan shift, four-state                  PASS: 16 chains, 38,515 flops
-top drop, pins spread                   PASS: 1.14% (VDD), 1.30% (VSS)
-rail drop through the levels            PASS: 2.23% on VDD and 2.60% on VSS (top and front end), against 3%
-======================================= =================================================================
+========================================= ==================================================================
+check                                     result
+========================================= ==================================================================
+floorplan and scan targets                PASS at every level
+clock slew and boundary skew              PASS
+flat timing (``scripts/flat_timing.py``)  PASS: func +36.8 ps setup at SS (inside the front end), +12.6 ps
+                                          hold at FF; shift +555.4 / +12.6 ps; every partition port within
+                                          its budget, least setup margin +44.4 ps (``u_front/scan_out[0]``)
+four-state reset check                    PASS
+scan shift, four-state                    PASS: 16 chains, 38,515 flops
+top drop, pins spread                     PASS: 1.14% (VDD), 1.30% (VSS)
+rail drop through the levels              PASS: 2.23% on VDD and 2.60% on VSS (top and front end), against
+                                          3%
+========================================= ==================================================================
 
 Flat hold against the zero hold budget is 1.5 ps short at 36 of the front
 end's page-input ports at FF (``s_axis_tdata[175]``, flat hold there +29.8
