@@ -175,7 +175,8 @@ $(foreach l,$(LEVELS),signoff-$(l)):
 
 # The project's own checks: floorplan and scan targets, clock slew and the
 # partition boundaries' skew, flat timing on the sign-off runs' netlists and
-# parasitics, the four-state reset check, a shift through every scan
+# parasitics, the four-state reset check on the RTL and on the final
+# netlists, a shift through every scan
 # chain of the final netlists, the top's static drop with the
 # partitions' current spread along their pins, and each rail's drop
 # through the hierarchy
@@ -188,6 +189,7 @@ checks:
 	CPUS=$(CPUS) $(PYTHON) scripts/clock_checks.py --threads $(THREADS) --build $(BUILD)
 	CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --cpus $(CPUS) --threads $(THREADS)
 	bash tests/run_xcheck.sh
+	taskset -c $(CPUS) $(PYTHON) scripts/xcheck_netlists.py
 	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py
 	$(PYTHON) scripts/top_ir.py --signoff $(BUILD)/scheat_dde/signoff \
 	  --def-file $(BUILD)/scheat_dde/final/scheat_dde.def --out $(BUILD)/checks/top_ir
@@ -198,6 +200,29 @@ checks:
 signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde
 	$(MAKE) checks
 	$(MAKE) checks-b0
+
+# Release: every configuration of both revisions run whole once more with
+# the release bars, on the layouts that make signoff built, each into a
+# folder of its own so that make signoff's reports stay as they are. An
+# open item fails at release. Every configuration is run, whatever the one
+# before gave; the verdicts are written to $(RELEASE)/verdicts.txt, and the
+# target fails unless each is SIGNOFF PASS.
+RELEASE := $(BUILD)/release
+RELEASE_CONFIGS := dde_lane dde_front scheat_dde dde_lane_b0 dde_front_b0 scheat_dde_b0
+.PHONY: release
+release:
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	status=0; \
+	for name in $(RELEASE_CONFIGS); do \
+	  case $$name in *_b0) vars="-D build=$(BUILD)";; *) vars="";; esac; \
+	  signoff run signoff/$$name.toml $$vars --release --out $(RELEASE)/$$name -j $(SIGNOFF_JOBS) \
+	    > $(RELEASE)/$$name.log 2>&1; code=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(RELEASE)/$$name.log | tail -n 1); \
+	  [ -n "$$verdict" ] || verdict="no verdict line (exit $$code)"; \
+	  echo "$$name: $$verdict" | tee -a $(RELEASE)/verdicts.txt; \
+	  case $$verdict in "SIGNOFF PASS "*) [ $$code -eq 0 ] || status=1;; *) status=1;; esac; \
+	done; \
+	exit $$status
 
 # The top's supply sources for sign-off, from its final supply mesh
 .PHONY: bump-sources

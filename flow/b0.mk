@@ -116,7 +116,8 @@ checks-b0:
 	  --out $(B0)/checks/clock
 	BUILD=$(BUILD) CPUS=$(CPUS) $(PYTHON) scripts/flat_timing.py --revision b0 --cpus $(CPUS) --threads $(THREADS) \
 	  --out $(B0)/checks/flat
-	@echo "four-state reset check: not run for B0, because it simulates the RTL, which B0 shares with A0 (make checks runs it)"
+	taskset -c $(CPUS) $(PYTHON) scripts/xcheck_netlists.py --build $(B0)/checks/xcheck \
+	  $(foreach l,$(LEVELS),--netlist $(l)=$(B0)/$(l)/final/$(l).v)
 	taskset -c $(CPUS) $(PYTHON) scripts/scan_chains.py --build $(B0)/checks/scan \
 	  $(foreach l,$(LEVELS),--netlist $(l)=$(B0)/$(l)/final/$(l).v)
 	$(PYTHON) scripts/top_ir.py --revision b0 --build $(BUILD) --out $(B0)/checks/top_ir

@@ -85,8 +85,10 @@ flat timing at 869.6 ps (func +16.3 ps setup at SS, inside the front end, and
 margin +60.5 ps at ``u_front/scan_out[0]``), the scan shift through all 16
 chains, the top's drop with the partitions' current spread (1.19% and
 1.36%), and each rail through the levels (2.33% on VDD, 2.71% on VSS). The
-four-state reset check simulates the RTL, which B0 shares with A0, and is
-not repeated.
+four-state reset check then simulated only the RTL, which B0 shares with
+A0. It has since been run on the B0 netlists as well
+(``scripts/xcheck_netlists.py``, in ``make checks-b0``): it passed, with
+2,577 core and 235 APB cycles checked.
 
 Change counts
 -------------

@@ -29,6 +29,9 @@ check                                bad input                                  
                                      the bridge's ``pslverr`` without reset           fails: ``apb_pslverr`` unknown
                                      ``s_axis_tready`` undriven                       fails as the reset pin falls
                                      ``m_axis_tvalid`` not gated by the reset         fails as the reset pin falls
+``scripts/xcheck_netlists.py``       a copy of the B0 top netlist with the buffer     fails: ``m_axis_tvalid`` unknown in core reset,
+                                     that drives ``m_axis_tvalid`` left without       the bench stops after 20 failures
+                                     input (``--cut-output m_axis_tvalid``)
 ``scripts/clock_checks.py``          a lane SDC with a 40 ps clock-path slew limit    fails: 172 pins of ``core_clk`` over
                                      a lane timing view with 60 ps more insertion     fails: the four lanes 39.5 to 47.7 ps from the
                                                                                       top's registers, over 25 ps
@@ -61,6 +64,15 @@ middles. With the pins whole it reproduced sign-off's figures to 0.1% on the
 fifth run's grid. ``scripts/rail_drop.py`` adds the top's drop, as sign-off
 reads it, to the worst partition's on each rail, against the specification's
 3% for the whole hierarchy, which no single run of the command measures.
+
+``scripts/xcheck_netlists.py`` runs the four-state reset bench of
+``tests/run_xcheck.sh`` on the routed netlists of the three levels (the top
+with its four lanes and the front end), in the four-state simulator with the
+kit's cell models and the project's macro models, every register starting at
+X. On the B0 netlists of commit 3f17a63's B0 build it passed, with 2,577
+core and 235 APB cycles checked, in 9 s; make checks runs it on A0's
+netlists and make checks-b0 on B0's. The cell models have no delays, so it
+judges reset and initial state, not timing.
 
 The scan shift runs in the four-state simulator on the routed netlists, with
 the kit's own cell models. Every flop starts at X, so the bench first shifts
