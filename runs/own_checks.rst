@@ -32,6 +32,8 @@ check                                bad input                                  
 ``scripts/xcheck_netlists.py``       a copy of the B0 top netlist with the buffer     fails: ``m_axis_tvalid`` unknown in core reset,
                                      that drives ``m_axis_tvalid`` left without       the bench stops after 20 failures
                                      input (``--cut-output m_axis_tvalid``)
+``scripts/release_table.py``         the release build before ``make release`` had    fails: no ``report.json`` under
+                                     run                                              ``build/release/dde_lane``
 ``scripts/clock_checks.py``          a lane SDC with a 40 ps clock-path slew limit    fails: 172 pins of ``core_clk`` over
                                      a lane timing view with 60 ps more insertion     fails: the four lanes 39.5 to 47.7 ps from the
                                                                                       top's registers, over 25 ps
