@@ -48,7 +48,9 @@ checksums              ``SHA256SUMS``                     SHA-256 of each file i
 
 The Liberty models are written from the routed database in the ``func`` mode
 at A0's period. They contain the block's clock trees, so each arc counts
-from the clock pin.
+from the clock pin. Every port path starts or ends at a register inside
+the block, ahead of any memory macro, so no arc passes through one. The macros' own timing, inside the block,
+rests on a typical-only model derated by 10% and is an estimate.
 
 The GDS holds the 28 memory macros as empty cells, because the ASAP7
 platform ships no layout for them: four ``fakeram_256x128`` in the front end,
@@ -246,14 +248,18 @@ written by ``scripts/bump_sources.py`` from the top's final DEF
 each pad, 550 a net, and the script fails if a lane has no bump column
 within 2.5 um of its centre line. The drop figures below assume the chip's
 bumps on these sites. The A0 sign-off run of the clean build of commit
-8c95b0c put the block's power at 302.7 mW, with the workload's activity at
-the typical corner.
+8c95b0c put the block's power at 302.7 mW (B0: 313.1 mW), with the
+workload's activity at the typical corner. These figures are estimates:
+each memory macro counts as its Liberty power, from a typical-only model,
+plus the specification's IR figure (4 mW a single-port macro, 1.5 mW a
+register file).
 
 The specification allows at most 3% static drop per rail. The drops of the
-levels add, so the limit is shared out between them:
+levels add, so the limit is shared out between them. The drops rest on the
+power estimate above, so they are estimates too:
 
 ============= ======== ================================================================
-level         limit    static drop (A0, commit 8c95b0c)
+level         limit    static drop, estimate (A0, commit 8c95b0c)
 ============= ======== ================================================================
 top           2%       1.50% on VDD and 1.80% on VSS
 ``dde_lane``  1%       0.47% on VDD and 0.51% on VSS

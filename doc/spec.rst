@@ -738,7 +738,9 @@ multiple of M4's width.
 The 3% static drop limit is shared out between the levels, whose drops add: 2%
 for the top and 1% for each partition. For IR analysis each single-port macro
 draws 4 mW and each ``rf_64x64`` 1.5 mW, so the macros draw 16 mW in the front
-end and 14 mW in each lane.
+end and 14 mW in each lane. Sign-off adds these figures to each macro's
+Liberty power, which comes from a typical-only model, so every power and
+static drop figure of the block is an estimate.
 
 Clock trees
 -----------
@@ -770,6 +772,9 @@ adders and the merge's wires. The macros have
 only a typical view, so their timing takes a 10% derate. They give data 240 ps
 after the clock with the derate, and need about 50 ps of hold at every pin, so
 their outputs are registered before any logic and their inputs get hold buffers.
+Any slack through a macro's pins is therefore an estimate. On the released
+layouts no worst path of sign-off's reports starts or ends at a memory pin
+(run records *Sign-off from a clean checkout* and *B0 timing ECO*).
 
 A0 is built for B0. The partitions' flows repair setup with a 30 ps margin
 and keep SLVT under 10% of the cells, so the B0 ECO starts about 10 ps from

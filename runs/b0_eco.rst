@@ -90,6 +90,47 @@ A0. It has since been run on the B0 netlists as well
 (``scripts/xcheck_netlists.py``, in ``make checks-b0``): it passed, with
 2,577 core and 235 APB cycles checked.
 
+Worst paths at macro pins
+-------------------------
+
+The memories have only a typical timing model, derated by 10% in the
+constraints, so any slack through their pins is an estimate. At the top
+the partitions are hard macros too, timed on their own views. The table
+lists, for each of B0's whole runs of release 1.0, how many of the worst
+paths in sign-off's setup and hold reports (five per path group) start or
+end at such a pin. No worst path at any level starts or ends at a memory
+pin. At the top the path from the front end's scan output to
+``scan_out[9]`` is among the worst at TT and FF in func and in shift,
+with at least +216 ps of slack.
+
+.. include:: macro_paths_b0.rst
+
+The frozen check's start
+------------------------
+
+The B0 configurations start the frozen check from A0's final DEF, not from
+A0's routed database, because sign-off cannot read that database. The
+layout tool writes database schema 0.139, and sign-off's OpenROAD reads
+up to 0.129. To show this, the lane's B0 configuration was run once with
+``start`` set to ``build/dde_lane/final/dde_lane.odb`` (a copy outside the
+repository, on the release 1.0 build, ``--only frozen,goals`` with its own
+output folder). Sign-off read the final layout from its DEF and then
+stopped on the start:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 19 s
+           error run: openroad exited with 1: Error: incompatible database
+           schema revision 0.139 > 0.129; see .../frozen/start.log
+   OPEN  goals        0 of 3 items passed, 0 s
+           error eco_moved_share: this run measured no figure cells_moved
+   SIGNOFF PARTIAL dde_lane_b0 (not signed off): 0 passed; open: frozen, goals
+
+So the check needs a DEF start, and with A0's final DEF it stops on the
+lane and the top because their B0 DEFs are that same file ('frozen.start is
+the final layout itself'). Either way the check cannot judge a level that
+the ECO left unchanged, and the pending rows stay.
+
 Change counts
 -------------
 

@@ -94,3 +94,18 @@ the list of weaknesses in the README.
 Netlist freeze is declared on this run. Its final databases are the A0
 databases that the B0 ECO starts from.
 
+Worst paths at macro pins
+-------------------------
+
+The memories have only a typical timing model, derated by 10% in the
+constraints, so any slack through their pins is an estimate, and at the top
+the partitions are hard macros timed on their own views. The table lists,
+for each of A0's whole runs of release 1.0 (``make signoff`` at commit
+4451380, whose layouts equal this run's byte for byte and whose figures are
+the same), how many of the worst paths in sign-off's setup and hold reports
+(five per path group) start or end at such a pin. No worst path at any
+level starts or ends at a memory pin. At the top the path from the front
+end's scan output to ``scan_out[9]`` is among the worst at TT and FF in
+func and in shift, with at least +239 ps of slack.
+
+.. include:: macro_paths_a0.rst
