@@ -231,20 +231,53 @@ bump-sources: $(BUILD)/scheat_dde/final.done
 	  --align $(BUILD)/dde_lane/views/dde_lane.lef
 
 # Hand-off views of every level: GDS, abstract LEF, Liberty, netlist and
-# SPEF for each corner, and the SDC of each mode
+# SPEF for each corner, and a plain SDC of each mode
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow typical fast
-.PHONY: handoff $(foreach l,$(LEVELS),handoff-$(l))
+SDC_LIB := flow/lib/run_sdc.tcl /opt/signoff/sdc.tcl
+.PHONY: handoff $(foreach l,$(LEVELS),handoff-$(l) sdc-$(l))
+
+# The flow's constraint files source the sign-off helper and choose their
+# reference pins on the layout, so the hand-off gets each mode written out
+# by the timer on the final database, one file a corner with that corner's
+# SPEF, as LEVEL_MODE_CORNER.sdc.
+# $(call timer,LEVEL,SCRIPT,LOG): a timer session
+timer = LEVEL=$(1) BUILD=$(BUILD) $(PIN) sta -no_splash -no_init -threads $(THREADS) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+# $(call write_sdcs,LEVEL,FOLDER,MODE FILES,TIMER FUNCTION): the sessions
+# of every mode and corner side by side, one thread each
+write_sdcs = rm -rf $(2)/sdc && mkdir -p $(2)/sdc || exit 1; sessions=""; \
+  $(foreach m,$(3),$(foreach c,$(CORNER_NAMES),{ CORNER=$(c) SDC_SOURCE=constraints/$(1)_$(m).sdc \
+    SDC_TARGET=$(2)/sdc/$(1)_$(m)_$(c).sdc $(let THREADS,1,$(call $(4),$(1),flow/lib/run_sdc.tcl,$(2)/sdc/$(m)_$(c).log)); } & \
+    sessions="$$sessions $$!"; )) \
+  status=0; for session in $$sessions; do wait $$session || status=1; done; exit $$status
+
+define sdc_rules
+$(BUILD)/$(1)/sdc.sum: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views/$(1).lef $$(VIEWS_$(1)) FORCE
+	$$(call checksum,$(BUILD)/$(1)/final/$(1).v $$(foreach c,$(CORNER_NAMES),$(BUILD)/$(1)/views/$(1)_$$(c).spef) $$(SDC_$(1)) $$(SDC_LIB) flow/$(1)/setup.tcl $$(foreach p,$$(BLACKBOXES_$(1)),$$(foreach c,$(CORNER_NAMES),$(BUILD)/$$(p)/views/$$(p)_$$(c).lib)))
+
+$(BUILD)/$(1)/sdc.done: $(BUILD)/$(1)/sdc.sum
+	$$(call write_sdcs,$(1),$(BUILD)/$(1),func shift,timer)
+	sha256sum $(BUILD)/$(1)/sdc/*.sdc > $$@
+
+sdc-$(1): $(BUILD)/$(1)/sdc.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
+
 define handoff_rules
-handoff-$(1): $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views/$(1).lef
+handoff-$(1): $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/sdc.done
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
 	$$(foreach c,$(CORNER_NAMES),cp $(BUILD)/$(1)/views/$(1)_$$(c).lib $(BUILD)/$(1)/views/$(1)_$$(c).spef $(HANDOFF)/$(1)/ &&) true
-	cp $$(SDC_$(1)) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/sdc/*.sdc $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Each SDC read back at every corner in a fresh timer session on the
+# hand-off views alone, against the flow's constraint files, A0 and B0
+# together (B0's copies are in flow/b0.mk)
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
+	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0)
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))

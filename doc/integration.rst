@@ -21,11 +21,11 @@ chip wire crosses the block, and the supply comes in from bumps over it.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of each level into ``build/handoff``. The
-chip needs the top's folder, ``build/handoff/scheat_dde/``, and for a
-gate-level simulation of the whole block also the partitions' netlists in
-``build/handoff/dde_front/`` and ``build/handoff/dde_lane/`` and the memory
-models in ``tb/models/``.
+``make handoff`` copies the views of each level into ``build/handoff`` and
+writes its SDC files there. The chip needs the top's folder,
+``build/handoff/scheat_dde/``, and for a gate-level simulation of the whole
+block also the partitions' netlists in ``build/handoff/dde_front/`` and
+``build/handoff/dde_lane/`` and the memory models in ``tb/models/``.
 
 ====================== ================================== ================================================
 view                   files                              contents
@@ -40,9 +40,10 @@ parasitics             ``scheat_dde_slow.spef``,          the top's own wires, o
                        ``scheat_dde_typical.spef``,
                        ``scheat_dde_fast.spef``
 layout                 ``scheat_dde.gds``                 the top with the partitions' layouts merged in
-constraints            ``scheat_dde_func.sdc``,           one file per mode, each setting the period and
-                       ``scheat_dde_shift.sdc``,          sourcing the shared ``scheat_dde.sdc``
-                       ``scheat_dde.sdc``
+constraints            ``scheat_dde_func_slow.sdc``,      plain SDC, one file per mode and corner
+                       ``scheat_dde_func_typical.sdc``,   (``func`` and ``shift`` at ``slow``,
+                       ``scheat_dde_func_fast.sdc``,      ``typical`` and ``fast``), in ps and fF
+                       ``scheat_dde_shift_slow.sdc``, ...
 checksums              ``SHA256SUMS``                     SHA-256 of each file in the folder
 ====================== ================================== ================================================
 
@@ -57,10 +58,20 @@ platform ships no layout for them: four ``fakeram_256x128`` in the front end,
 and four ``fakeregfile_64x64`` and two ``fakeram7_64x256`` in each lane. Their
 layouts must be merged at the chip level.
 
-``scheat_dde.sdc`` takes the reference pin of its port delays from the
-procedure ``at_mean_arrival``, which the sign-off installation provides. A
-chip-level analysis that reads this SDC elsewhere must supply that procedure
-or set the delays against the mean register arrival given under "Clocks".
+The SDC files are written by the timer from the routed netlist and its
+extraction, so every clock, case value, derate, driving cell, load,
+exception and port delay is a plain command with numbers. The port delays
+count from the clock arrival at one register inside the block
+(``-reference_pin``), the one nearest the mean arrival of all its
+registers at that corner. That register differs between corners, which is
+why each corner has its own file, and the chip should time each corner with
+the file of that corner. The files of one mode differ only in those
+reference pins. The macros' 10% derates are set on the library cells
+``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeram7_64x256``, so the
+memories' Liberty must keep those names. ``make handoff`` reads every file
+back in a fresh timer session on the hand-off views alone and compares its
+worst slacks with those of the project's own constraint files, which must
+agree within 0.5 ps (``build/handoff/sdc_check.txt``).
 
 Pins
 ----
@@ -318,8 +329,9 @@ layout differ, and must match the revision that the chip is timed for.
 ================== ====================================== ======================================
 databases          ``build/scheat_dde/final/``            ``build/b0/scheat_dde/final/``
 views              ``build/handoff/scheat_dde/``          ``build/handoff/b0/scheat_dde/``
-``func`` SDC       ``scheat_dde_func.sdc`` (909.1 ps)     ``scheat_dde_func_b0.sdc`` (869.6 ps)
-``shift`` SDC      ``scheat_dde_shift.sdc``               ``scheat_dde_shift.sdc``
+``func`` SDC       ``scheat_dde_func_CORNER.sdc``         ``scheat_dde_func_b0_CORNER.sdc``
+                   (909.1 ps)                             (869.6 ps)
+``shift`` SDC      ``scheat_dde_shift_CORNER.sdc``        ``scheat_dde_shift_CORNER.sdc``
 LEF                A0's                                   B0's, with A0's outline and pins
 Liberty, SPEF,     A0's                                   B0's
 netlist, GDS

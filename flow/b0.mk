@@ -83,23 +83,41 @@ b0-counts: $(foreach l,$(LEVELS),b0-$(l))
 b0: b0-counts $(foreach l,$(LEVELS),b0-views-$(l))
 
 # Hand-off views of B0, beside A0's: GDS, LEF, Liberty and SPEF for each
-# corner, the netlist, and the SDC of each mode with the B0 period
+# corner, the netlist, and a plain SDC of each mode with the B0 period
 HANDOFF_B0 := $(HANDOFF)/b0
 SDC_HANDOFF_B0_dde_lane := constraints/dde_lane_func_b0.sdc constraints/dde_lane_shift.sdc constraints/dde_lane_budgets.sdc constraints/partition.sdc
 SDC_HANDOFF_B0_dde_front := constraints/dde_front_func_b0.sdc constraints/dde_front_shift.sdc constraints/dde_front_budgets.sdc constraints/partition.sdc
 SDC_HANDOFF_B0_scheat_dde := constraints/scheat_dde_func_b0.sdc constraints/scheat_dde_shift.sdc constraints/scheat_dde.sdc
-.PHONY: handoff-b0 $(foreach l,$(LEVELS),handoff-b0-$(l))
+.PHONY: handoff-b0 $(foreach l,$(LEVELS),handoff-b0-$(l) b0-sdc-$(l))
+
+# plain SDC of each mode and corner, written as for A0
+b0_timer = $(let BUILD,$(B0),$(call timer,$(1),$(2),$(3)))
+define b0_sdc_rules
+$(B0)/$(1)/sdc.sum: $(B0)/$(1)/final.done $(B0)/$(1)/views/$(1).lef $$(B0_VIEWS_$(1)) FORCE
+	$$(call checksum,$(B0)/$(1)/final/$(1).v $$(foreach c,$(CORNER_NAMES),$(B0)/$(1)/views/$(1)_$$(c).spef) $$(SDC_HANDOFF_B0_$(1)) $$(SDC_LIB) flow/$(1)/setup.tcl $$(foreach p,$$(BLACKBOXES_$(1)),$$(foreach c,$(CORNER_NAMES),$(B0)/$$(p)/views/$$(p)_$$(c).lib)))
+
+$(B0)/$(1)/sdc.done: $(B0)/$(1)/sdc.sum
+	$$(call write_sdcs,$(1),$(B0)/$(1),func_b0 shift,b0_timer)
+	sha256sum $(B0)/$(1)/sdc/*.sdc > $$@
+
+b0-sdc-$(1): $(B0)/$(1)/sdc.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call b0_sdc_rules,$(level))))
+
 define b0_handoff_rules
-handoff-b0-$(1): $(B0)/$(1)/final.done $(B0)/$(1)/views/$(1).lef
+handoff-b0-$(1): $(B0)/$(1)/final.done $(B0)/$(1)/views/$(1).lef $(B0)/$(1)/sdc.done
 	rm -rf $(HANDOFF_B0)/$(1) && mkdir -p $(HANDOFF_B0)/$(1)
 	cp $(B0)/$(1)/final/$(1).gds $(B0)/$(1)/final/$(1).v $(B0)/$(1)/views/$(1).lef $(HANDOFF_B0)/$(1)/
 	$$(foreach c,$(CORNER_NAMES),cp $(B0)/$(1)/views/$(1)_$$(c).lib $(B0)/$(1)/views/$(1)_$$(c).spef $(HANDOFF_B0)/$(1)/ &&) true
-	cp $$(SDC_HANDOFF_B0_$(1)) $(HANDOFF_B0)/$(1)/
+	cp $(B0)/$(1)/sdc/*.sdc $(HANDOFF_B0)/$(1)/
 	cd $(HANDOFF_B0)/$(1) && sha256sum * > SHA256SUMS
 endef
 $(foreach level,$(LEVELS),$(eval $(call b0_handoff_rules,$(level))))
+
+# read back as for A0; make handoff reads back both revisions at once
 handoff-b0: $(foreach l,$(LEVELS),handoff-b0-$(l))
-handoff: handoff-b0
+	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) b0=$(HANDOFF_B0)
+handoff: $(foreach l,$(LEVELS),handoff-b0-$(l))
 
 # The project's own checks on the B0 layouts, with the B0 configurations,
 # writing under $(B0)/checks

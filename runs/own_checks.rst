@@ -48,6 +48,20 @@ check                                bad input                                  
                                                                                       against 2%
 ``scripts/rail_drop.py``             a copy of the top's report with VDD at 2.657%    fails: VDD 3.296% through the front end, over 3%
                                      in place of 1.657%
+``scripts/check_handoff_sdc.py``     the lane's shift SDC at FF with one port         fails: warning 366, port ``in_wdat[5]`` not
+                                     renamed (``in_wdata[5]`` to ``in_wdat[5]``)      found, and two delays the flow's files hold
+                                     the lane's func SDC at SS with every ``in_*``    fails: setup +63.78 ps against +68.78 ps with the
+                                     input delay at 620 in place of 580 ps            flow's files, and 342 delays differ
+                                     the lane's func SDC at SS with ``scan_en`` at    fails: one delay differs (``scan_en`` is held by
+                                     605 in place of 600 ps                           case analysis, so the slack does not move)
+                                     the lane's func SDC without the macros' four     fails: 4 of the flow's constraints missing; the
+                                     derates                                          slack did not move
+                                     the lane's func SDC without the two output       fails: ``drain_ready`` is an unconstrained
+                                     delays of ``drain_ready``                        endpoint
+``flow/lib/run_sdc.tcl``             a writer that appends ``source``, a variable     stops: 3 commands are not plain SDC, no file
+                                     and an ``if`` to the written file                written
+                                     the lane's shift SDC with a delay on a port      stops: the timer warned while reading it
+                                     that does not exist
 ==================================== ================================================ ==================================================
 
 The floorplan check also caught a real fault: run 34 moved the east lane
@@ -108,3 +122,60 @@ The boundary-skew limit of 25 ps is the top's setup uncertainty on
 ``core_clk``, since the port budgets of both levels count from each level's
 own mean register arrival; it is our choice, not a limit of the
 specification.
+
+The hand-off SDC of each level, mode and corner is written by the timer on
+the final netlist and the views' extraction of that corner
+(``flow/lib/run_sdc.tcl``), so that a chip-level timer can read it without
+the sign-off installation. ``scripts/check_handoff_sdc.py`` then reads each
+one back in a fresh ``sta`` session that loads only the hand-off folder's
+netlist, Liberty and SPEF of that corner beside the kit's cells, and times
+the same views with the flow's constraint files in a second session. It
+fails on any warning or error from ``read_sdc``, on an unconstrained
+endpoint, on a constraint that the two sessions hold differently once the
+timer has written them out, and on a worst setup or hold slack more than
+0.5 ps apart. The comparison of constraints was added when a file without
+the macro derates passed on slack alone, because no worst path of the lane
+runs through a macro.
+
+The first version wrote one file a mode, with the slow and fast corners
+loaded, so that one reference register served every corner. The lane and
+the top passed, but the front end missed by up to 0.78 ps at FF (and
+0.68 ps at TT in B0), since no register of the front end lies within
+0.5 ps of the mean clock arrival at both SS and FF, and the flow's files,
+like sign-off, choose the register at each corner in a session of its own.
+Written at one corner alone in the layout tool, the B0 front end still
+missed by 0.50 ps at TT, because the layout tool and the timer measure the
+arrivals a little differently and chose different registers. The files are
+now written one a corner in the timer, which chooses the same register as
+the flow's files in the check, and every difference is 0.00 ps:
+
+============ ======== ============================ =========================== ============
+level        revision func setup / hold, SS (ps)   func setup / hold, FF (ps)  largest
+                                                                               difference
+============ ======== ============================ =========================== ============
+dde_lane     A0       +68.78 / +34.90              +191.42 / +13.08            0.00 ps
+dde_front    A0       +32.47 / +37.31              +170.64 / +12.88            0.00 ps
+scheat_dde   A0       +94.67 / +39.10              +300.48 / +13.91            0.00 ps
+dde_lane     B0       +29.28 / +34.90              +151.92 / +13.08            0.00 ps
+dde_front    B0       +10.86 / +37.31              +131.14 / +12.88            0.00 ps
+scheat_dde   B0       +55.17 / +39.10              +266.16 / +13.91            0.00 ps
+============ ======== ============================ =========================== ============
+
+These slacks are on the hand-off extraction, which differs a little from
+sign-off's own. ``make handoff`` on the release 1.0 build took 5 min 50 s:
+the 36 timer sessions that write the SDCs, six side by side for each level,
+the copies, and the 72 sessions of the check on CPUs 0 to 7, eight at a
+time (309 s for each revision's 36). The unread inputs (``apb_paddr[1:0]``
+and ``apb_penable`` at the top, ``s_axis_tkeep[0]`` at the front end)
+drive no pin, and the timer reports none of them as an unconstrained
+endpoint. The bad inputs were copies of the lane's A0 folder with links to
+the good views. The rows for the missing derates, the missing output delays
+and the writer's own check of plain commands were run on the first version,
+with one file a mode; the parts of the check and of the writer that they
+reach have not changed since. For example::
+
+    python3 scripts/check_handoff_sdc.py --level dde_lane --cpus 0-7 \
+      slack=build/handoff/sdc_bad/slack name=build/handoff/sdc_bad/name
+
+    dde_lane    SLACK func  slow    setup    +63.78 /    +68.78 (-5.00)   hold  +34.90 /  +34.90 (+0.00)   FAIL
+    FAULT dde_lane name shift fast hand-off: read_sdc: Warning 366: dde_lane_shift_fast.sdc line 739, port 'in_wdat[5]' not found.
