@@ -195,11 +195,13 @@ checks:
 	  --def-file $(BUILD)/scheat_dde/final/scheat_dde.def --out $(BUILD)/checks/top_ir
 	$(PYTHON) scripts/rail_drop.py --build $(BUILD)
 
-# Both revisions: A0's sign-off runs, B0's ECO and sign-off runs on them,
-# then the project's own checks of each (B0's rules are in flow/b0.mk)
-signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde
+# Every revision: A0's sign-off runs, B0's ECO and sign-off runs on them,
+# C0's on B0's, then the project's own checks of each (B0's and C0's rules
+# are in flow/b0.mk and flow/c0.mk)
+signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde signoff-c0-scheat_dde
 	$(MAKE) checks
 	$(MAKE) checks-b0
+	$(MAKE) checks-c0
 
 # Release: every configuration of both revisions run whole once more with
 # the release bars, on the layouts that make signoff built, each into a
@@ -208,13 +210,13 @@ signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde
 # before gave; the verdicts are written to $(RELEASE)/verdicts.txt, and the
 # target fails unless each is SIGNOFF PASS.
 RELEASE := $(BUILD)/release
-RELEASE_CONFIGS := dde_lane dde_front scheat_dde dde_lane_b0 dde_front_b0 scheat_dde_b0
+RELEASE_CONFIGS := dde_lane dde_front scheat_dde dde_lane_b0 dde_front_b0 scheat_dde_b0 dde_lane_c0 dde_front_c0 scheat_dde_c0
 .PHONY: release
 release:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	status=0; \
 	for name in $(RELEASE_CONFIGS); do \
-	  case $$name in *_b0) vars="-D build=$(BUILD)";; *) vars="";; esac; \
+	  case $$name in *_b0|*_c0) vars="-D build=$(BUILD)";; *) vars="";; esac; \
 	  signoff run signoff/$$name.toml $$vars --release --out $(RELEASE)/$$name -j $(SIGNOFF_JOBS) \
 	    > $(RELEASE)/$$name.log 2>&1; code=$$?; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(RELEASE)/$$name.log | tail -n 1); \
@@ -274,10 +276,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Each SDC read back at every corner in a fresh timer session on the
-# hand-off views alone, against the flow's constraint files, A0 and B0
-# together (B0's copies are in flow/b0.mk)
+# hand-off views alone, against the flow's constraint files, every revision
+# together (B0's and C0's copies are in flow/b0.mk and flow/c0.mk)
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
-	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0)
+	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0)
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))
@@ -313,3 +315,4 @@ test:
 
 # B0 timing ECO, its views and sign-off
 include flow/b0.mk
+include flow/c0.mk
