@@ -18,6 +18,9 @@ check                                bad input                                  
                                      the top's SPEF with every resistance four times  fails: at FF, with flat setup at +164.0 ps, the
                                      its value                                        top's side takes more than the budget at 6 ports
                                                                                       (``u_lane2/in_wdata[23]`` by 50.3 ps)
+                                     the B0 layouts with C0's hold rule               fails: at FF in both modes, 36 ports of
+                                     (``--revision b0 --hold-budget fail``)           ``u_front`` under the zero hold budget,
+                                                                                      ``u_front/s_axis_tdata[175]`` by 1.5 ps
 ``scripts/scan_chains.py``           the top netlist with the first SI pin of chain   fails in the trace, and in simulation against
                                      13 left open                                     the good trace: chain 13 reads X on all 1,865
                                                                                       checked bits, the other 15 chains pass
@@ -122,6 +125,30 @@ The boundary-skew limit of 25 ps is the top's setup uncertainty on
 ``core_clk``, since the port budgets of both levels count from each level's
 own mean register arrival; it is our choice, not a limit of the
 specification.
+
+Flat timing compares the slack at each partition port in the flat session
+with its slack in the partition's own session, where the hold budget
+outside the port is zero. A setup margin under zero has always failed. A
+hold margin under zero is only noted for A0 and B0, because there the
+top's page input reaches 36 of the front end's ports up to 1.5 ps before
+that partition's mean clock arrival at FF, while flat hold at those ports
+is still +29.8 ps. From C0 on (``--revision c0``) it fails as well.
+``--hold-budget fail`` applies C0's rule to another revision, and we ran it
+on the B0 layouts, which have the miss::
+
+    BUILD=build CPUS=8-14 taskset -c 8-14 python3 scripts/flat_timing.py --revision b0 \
+      --hold-budget fail --cpus 8-14 --threads 7 --out /tmp/flat_b0_hold_fail
+
+    a setup or hold margin under zero fails: the top's side of the path takes more than the partition's budget, or is faster than the zero hold budget
+    func   FF     u_front    780   257.4    77.2     0 s_axis_tready             20.6    -1.5    36 s_axis_tdata[175]
+    FAULT flat func FF: at 36 ports of u_front the top's side is faster than the zero hold budget, u_front/s_axis_tdata[175] by 1.5 ps (flat hold there 29.8 ps)
+    FAULT flat shift FF: at 36 ports of u_front the top's side is faster than the zero hold budget, u_front/s_axis_tdata[175] by 1.5 ps (flat hold there 29.8 ps)
+    flat timing: FAIL (2 faults)
+
+The script exited with 1. Without the option the same run passes and
+lists the two misses under its notes, as it did before. On the C0 layouts
+``make checks-c0`` passes with the new rule, with a least hold margin of
++0.3 ps at ``u_front/s_axis_tdata[175]`` at FF in both modes.
 
 The hand-off SDC of each level, mode and corner is written by the timer on
 the final netlist and the views' extraction of that corner

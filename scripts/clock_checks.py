@@ -21,8 +21,8 @@ CORNERS = ("slow", "fast")
 SESSION_SCRIPT = "scripts/clock_checks.tcl"
 SESSION_SECONDS = 900
 SINK_ROLES = ("register", "macro", "partition")
-# B0 layouts lie in their own tree under the build folder
-REVISIONS = ("a0", "b0")
+# B0 and C0 layouts lie in their own trees under the build folder
+REVISIONS = ("a0", "b0", "c0")
 
 
 class Fault(Exception):
@@ -646,7 +646,7 @@ def provoke(arguments, sdcs):
 
 
 def revision_sdcs(revision):
-    """{(level, mode): SDC} from the B0 sign-off configurations; A0 reads constraints/LEVEL_MODE.sdc."""
+    """{(level, mode): SDC} from the revision's sign-off configurations; A0 reads constraints/LEVEL_MODE.sdc."""
     if revision == "a0":
         return {}
     sdcs = {}
@@ -686,8 +686,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--build", default="build")
     parser.add_argument("--revision", choices=REVISIONS, default="a0",
-                        help="b0 checks the layouts under BUILD/b0 with the SDCs of the B0 sign-off configurations")
-    parser.add_argument("--out", help="default build/clockcheck, or build/b0/clockcheck for B0")
+                        help="b0 or c0 checks the layouts under BUILD/b0 or BUILD/c0 with the SDCs of that "
+                             "revision's sign-off configurations")
+    parser.add_argument("--out", help="default build/clockcheck, or build/REVISION/clockcheck for B0 and C0")
     parser.add_argument("--provoke", action="store_true",
                         help="run the checks on planted faults, and fail unless each of them fails")
     arguments = parser.parse_args()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells that the B0 timing ECO changed, counted from the A0 and B0 DEFs of each level."""
+"""Cells that a timing ECO changed, counted from each level's DEFs before and after it (A0 and B0 by default)."""
 
 import argparse
 import os
@@ -83,14 +83,14 @@ def compare(level, before, after):
     figures["swapped"] = swapped
     figures["flops_swapped"] = flops_swapped
     figures["moved"] = sum(1 for name in common if before[name][1] != after[name][1])
-    figures["flops_a0"] = sum(1 for master, _ in before.values() if is_flop(master))
-    figures["flops_b0"] = sum(1 for master, _ in after.values() if is_flop(master))
-    figures["slvt_b0"] = sum(1 for master, _ in after.values() if master.endswith("_ASAP7_75t_SL"))
-    figures["cells_b0"] = len(after)
+    figures["flops_before"] = sum(1 for master, _ in before.values() if is_flop(master))
+    figures["flops_after"] = sum(1 for master, _ in after.values() if is_flop(master))
+    figures["slvt_after"] = sum(1 for master, _ in after.values() if master.endswith("_ASAP7_75t_SL"))
+    figures["cells_after"] = len(after)
     # threshold swaps count with the resized cells against the limit
     figures["changed_share"] = (figures["added"] + resized + swapped) / len(before)
     figures["moved_share"] = figures["moved"] / len(before)
-    figures["slvt_share"] = figures["slvt_b0"] / len(after)
+    figures["slvt_share"] = figures["slvt_after"] / len(after)
     return figures
 
 
@@ -101,24 +101,25 @@ def faults_of(figures, limits):
         faults.append(f"{level}: {figures['changed_share']:.2%} of the cells added or resized, over {limits.change_share:.0%}")
     if figures["moved_share"] > limits.move_share:
         faults.append(f"{level}: {figures['moved_share']:.2%} of the cells moved, over {limits.move_share:.0%}")
-    if figures["flops_b0"] != figures["flops_a0"]:
-        faults.append(f"{level}: {figures['flops_b0']} flops in B0 against {figures['flops_a0']} in A0")
+    if figures["flops_after"] != figures["flops_before"]:
+        faults.append(f"{level}: {figures['flops_after']} flops in {limits.after} against {figures['flops_before']} "
+                      f"in {limits.before}")
     if figures["removed"]:
-        faults.append(f"{level}: {figures['removed']} A0 cells removed")
+        faults.append(f"{level}: {figures['removed']} {limits.before} cells removed")
     if figures["slvt_share"] > limits.slvt_share:
         faults.append(f"{level}: SLVT is {figures['slvt_share']:.2%} of the cells, over {limits.slvt_share:.0%}")
     return faults
 
 
-def table(rows):
-    header = ["level", "A0 cells", "added", "resized", "Vt swaps", "of them flops", "removed", "moved",
-              "added or resized", "moved share", "flops A0", "flops B0", "SLVT B0"]
+def table(rows, before, after):
+    header = ["level", f"{before} cells", "added", "resized", "Vt swaps", "of them flops", "removed", "moved",
+              "added or resized", "moved share", f"flops {before}", f"flops {after}", f"SLVT {after}"]
     lines = []
     for row in rows:
         lines.append([row["level"], str(row["cells"]), str(row["added"]), str(row["resized"]),
                       str(row["swapped"]), str(row["flops_swapped"]), str(row["removed"]), str(row["moved"]),
                       f"{row['changed_share']:.2%}", f"{row['moved_share']:.2%}",
-                      str(row["flops_a0"]), str(row["flops_b0"]), f"{row['slvt_share']:.2%}"])
+                      str(row["flops_before"]), str(row["flops_after"]), f"{row['slvt_share']:.2%}"])
     widths = [max(len(text) for text in column) for column in zip(header, *lines)]
     rule = " ".join("=" * width for width in widths)
     out = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
@@ -129,7 +130,9 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "A0_DEF", "B0_DEF"))
+    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "BEFORE_DEF", "AFTER_DEF"))
+    parser.add_argument("--before", default="A0", help="name of the revision that the ECO started from")
+    parser.add_argument("--after", default="B0", help="name of the revision that the ECO wrote")
     parser.add_argument("--move-share", type=float, default=0.03)
     parser.add_argument("--change-share", type=float, default=0.05)
     parser.add_argument("--slvt-share", type=float, default=0.25)
@@ -138,22 +141,22 @@ def main():
 
     classes = cell_classes()
     rows = []
-    for level, a0_def, b0_def in limits.level:
-        before = components(a0_def, classes)
-        after = components(b0_def, classes)
+    for level, before_def, after_def in limits.level:
+        before = components(before_def, classes)
+        after = components(after_def, classes)
         if not before:
-            sys.exit(f"{a0_def}: no standard cells")
+            sys.exit(f"{before_def}: no standard cells")
         rows.append(compare(level, before, after))
 
-    text = table(rows)
-    text += (f"\n\nLimits: {limits.change_share:.0%} of A0's standard cells added, resized or swapped in threshold,"
-             f" {limits.move_share:.0%} moved, no flop added or removed, SLVT at most {limits.slvt_share:.0%}."
+    text = table(rows, limits.before, limits.after)
+    text += (f"\n\nLimits: {limits.change_share:.0%} of {limits.before}'s standard cells added, resized or swapped in"
+             f" threshold, {limits.move_share:.0%} moved, no flop added or removed, SLVT at most {limits.slvt_share:.0%}."
              " Taps and fill are not counted.\n")
     faults = [fault for row in rows for fault in faults_of(row, limits)]
     text += "\n" + ("\n".join(f"FAIL: {fault}" for fault in faults) if faults else "PASS") + "\n"
     print(text, end="")
     if limits.out:
-        sources = ", ".join(f"{a0} and {b0}" for _, a0, b0 in limits.level)
+        sources = ", ".join(f"{before} and {after}" for _, before, after in limits.level)
         pathlib.Path(limits.out).write_text(f".. written by scripts/eco_counts.py from {sources}\n\n{text}")
     sys.exit(1 if faults else 0)
 

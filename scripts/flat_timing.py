@@ -26,7 +26,12 @@ CROSSINGS = {
 SESSION_SECONDS = 1800
 
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0")}
+
+# A partition port whose flat hold is faster than the zero hold budget
+# outside was only noted up to B0, where it reached 1.5 ps at 36 page-input
+# ports of the front end at FF. From C0 on it fails.
+HOLD_BUDGET = {"a0": "note", "b0": "note", "c0": "fail"}
 
 
 class Fault(Exception):
@@ -254,12 +259,16 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL[:CORNER]=PATH")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
-                        help="b0 reads the levels' B0 configurations and the layouts under BUILD/b0")
-    parser.add_argument("--out", help="default build/flat, or build/b0/flat for B0")
+                        help="b0 or c0 reads the levels' configurations of that revision and the layouts under "
+                             "BUILD/b0 or BUILD/c0")
+    parser.add_argument("--hold-budget", choices=["note", "fail"],
+                        help="what a port under the zero hold budget does; default note for A0 and B0, fail for C0")
+    parser.add_argument("--out", help="default build/flat, or build/REVISION/flat for B0 and C0")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--cpus", default=os.environ.get("CPUS", tools_setting("CPUS", "0-7")))
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
+    hold_rule = arguments.hold_budget or HOLD_BUDGET[arguments.revision]
 
     if arguments.out is None:
         arguments.out = str(ROOT / "build" / REVISIONS[arguments.revision][1] / "flat")
@@ -470,7 +479,11 @@ def main():
     say()
     say("Port budgets: slack at each partition port in the partition's own session (budget) and flat")
     say("worst = worst flat slack, margin = least (flat - budget) and its port, below = ports with a margin under zero;")
-    say("a setup margin under zero fails: the top's side of the path takes more than the partition's budget")
+    if hold_rule == "fail":
+        say("a setup or hold margin under zero fails: the top's side of the path takes more than the partition's "
+            "budget, or is faster than the zero hold budget")
+    else:
+        say("a setup margin under zero fails: the top's side of the path takes more than the partition's budget")
     say(f"{'':<28} {'-' * 14} setup {'-' * 23}  {'-' * 14} hold {'-' * 24}")
     say(f"{'mode':<6} {'corner':<6} {'copy':<8} {'ports':>5} {'worst':>7} {'margin':>7} {'below':>5} {'port':<22} "
         f"{'worst':>7} {'margin':>7} {'below':>5} port")
@@ -514,10 +527,15 @@ def main():
                     # than the partition's budget. The hold budget is zero
                     # outside, which the boundary skew between the levels'
                     # mean clock arrivals can undercut by a few ps while flat
-                    # hold is met, so hold margins are shown and noted only.
+                    # hold is met, so up to B0 hold margins are only noted.
                     if below and check == "setup":
                         faults.append(f"flat {mode} {corner}: at {below} ports of {instance} the top's side takes more "
                                       f"than {module}'s budget, {instance}/{worst_margin[2]} by {-worst_margin[0]:.1f} ps")
+                    elif below and hold_rule == "fail":
+                        ports = "port" if below == 1 else "ports"
+                        faults.append(f"flat {mode} {corner}: at {below} {ports} of {instance} the top's side is faster "
+                                      f"than the zero hold budget, {instance}/{worst_margin[2]} by "
+                                      f"{-worst_margin[0]:.1f} ps (flat hold there {worst_margin[1]:.1f} ps)")
                     elif below:
                         notes.append(f"flat {mode} {corner}: {below} ports of {instance} are faster outside than the "
                                      f"zero hold budget, {instance}/{worst_margin[2]} by {-worst_margin[0]:.1f} ps "

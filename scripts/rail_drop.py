@@ -20,6 +20,8 @@ class Fault(Exception):
 
 def drops(report_path):
     """{net: percent} from the drop items of a sign-off report."""
+    if not report_path.is_file():
+        raise Fault(f"{report_path} is missing: the level's sign-off has not run")
     try:
         report = json.loads(report_path.read_text())
         items = report["checks"]["ir"]["items"]

@@ -18,7 +18,7 @@ NETS = ["VDD", "VSS"]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 SESSION_SECONDS = 1800
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0")}
 
 
 class Fault(Exception):
@@ -152,11 +152,12 @@ def worst_node(path, net, volts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
-                        help="b0 reads the top's B0 configuration, and by default its layout and sign-off run")
+                        help="b0 or c0 reads the top's configuration of that revision, and by default its layout "
+                             "and sign-off run")
     parser.add_argument("--build", default="build", help="build folder, the $build of the configuration")
-    parser.add_argument("--signoff", help="the top's sign-off run, default BUILD[/b0]/scheat_dde/signoff")
-    parser.add_argument("--def-file", help="default BUILD[/b0]/scheat_dde/final/scheat_dde.def")
-    parser.add_argument("--out", help="default build/checks/top_ir, or build/b0/checks/top_ir for B0")
+    parser.add_argument("--signoff", help="the top's sign-off run, default BUILD[/REVISION]/scheat_dde/signoff")
+    parser.add_argument("--def-file", help="default BUILD[/REVISION]/scheat_dde/final/scheat_dde.def")
+    parser.add_argument("--out", help="default build/checks/top_ir, or build/REVISION/checks/top_ir for B0 and C0")
     parser.add_argument("--piece-um", type=float, default=5.4, help="length of a supply pin piece")
     parser.add_argument("--whole-pins", action="store_true", help="leave the partitions' pins whole")
     arguments = parser.parse_args()
@@ -196,6 +197,8 @@ def main():
             raise Fault(f"{configuration}: partition {macro['name']} names no sign-off report")
         reports[macro["name"]] = ROOT / expand(macro["report"])
         source = ROOT / expand(macro["lef"])
+        if not source.is_file():
+            raise Fault(f"{source} is missing: write the views of {macro['name']} first")
         if arguments.whole_pins:
             lefs.append(source)
             continue
@@ -206,6 +209,8 @@ def main():
         print(f"{macro['name']}: supply pins in {pieces} pieces of at most {arguments.piece_um} um")
 
     resistance, volts = sign_off_ir_settings(signoff)
+    if not (ROOT / arguments.def_file).is_file():
+        raise Fault(f"{arguments.def_file} is missing")
     power = instance_power(signoff, reports)
     print(f"{len(power)} instances draw {sum(power.values()) * 1000:.1f} mW at {volts} V")
 
