@@ -311,37 +311,42 @@ chains       registers                        clock        flops   inverting
 The chains hold 38,515 flops. The longest has 3,267, so a full load takes
 3,267 shift cycles, 32.7 us at 100 MHz.
 
-A0 and B0
----------
+A0, B0 and C0
+-------------
 
 A0 is the base revision, with ``core_clk`` at 909.1 ps (1.10 GHz). B0 is a
-timing ECO of the same netlist on A0's databases, to 869.6 ps (1.15 GHz).
+timing ECO of the same netlist on A0's databases, to 869.6 ps (1.15 GHz),
+and C0 a further timing ECO on B0's databases, to 833.3 ps (1.20 GHz).
 The RTL, floorplan, pins, macros, partition budgets and clock tree are frozen
-after netlist freeze. The ECO may resize cells, swap their Vt and add
+after netlist freeze. Each ECO may resize cells, swap their Vt and add
 buffers, moving at most 3% and adding or resizing at most 5% of each level's
-standard cells, and it adds or removes no flop. B0 therefore keeps A0's
-outline, pins, bump sites, scan chains and port budgets, and a chip
-floorplan made for A0 takes B0 unchanged. Its timing views, netlist and
-layout differ, and must match the revision that the chip is timed for.
+standard cells, and it adds or removes no flop. B0 and C0 therefore keep
+A0's outline, pins, bump sites, scan chains and port budgets, and a chip
+floorplan made for A0 takes them unchanged. Their timing views, netlists
+and layouts differ, and must match the revision that the chip is timed for.
 
-================== ====================================== ======================================
-                   A0                                     B0
-================== ====================================== ======================================
-databases          ``build/scheat_dde/final/``            ``build/b0/scheat_dde/final/``
-views              ``build/handoff/scheat_dde/``          ``build/handoff/b0/scheat_dde/``
-``func`` SDC       ``scheat_dde_func_CORNER.sdc``         ``scheat_dde_func_b0_CORNER.sdc``
-                   (909.1 ps)                             (869.6 ps)
-``shift`` SDC      ``scheat_dde_shift_CORNER.sdc``        ``scheat_dde_shift_CORNER.sdc``
-LEF                A0's                                   B0's, with A0's outline and pins
-Liberty, SPEF,     A0's                                   B0's
+================== ================================== ================================== ==================================
+                   A0                                 B0                                 C0
+================== ================================== ================================== ==================================
+databases          ``build/scheat_dde/final/``        ``build/b0/scheat_dde/final/``     ``build/c0/scheat_dde/final/``
+views              ``build/handoff/scheat_dde/``      ``build/handoff/b0/scheat_dde/``   ``build/handoff/c0/scheat_dde/``
+``func`` SDC       ``scheat_dde_func_CORNER.sdc``     ``scheat_dde_func_b0_CORNER.sdc``  ``scheat_dde_func_c0_CORNER.sdc``
+                   (909.1 ps)                         (869.6 ps)                         (833.3 ps)
+``shift`` SDC      ``scheat_dde_shift_CORNER.sdc``    the same name                      the same name
+LEF                A0's                               B0's, with A0's outline and pins   C0's, with A0's outline and pins
+Liberty, SPEF,     A0's                               B0's                               C0's
 netlist, GDS
-================== ====================================== ======================================
+================== ================================== ================================== ==================================
 
-The B0 views are written from the B0 databases by the B0 rules in
-``flow/b0.mk`` (``make handoff`` writes both revisions), with the same set of
-files as A0's. At B0 the top and the lanes needed no change, so their B0
-layouts equal A0's and only the front end's cells and the views that
-contain it differ (run record *B0 timing ECO*).
+The B0 and C0 views are written from their databases by the rules in
+``flow/b0.mk`` and ``flow/c0.mk`` (``make handoff`` writes every revision),
+with the same set of files as A0's. At B0 the top and the lanes needed no
+change, so their B0 layouts equal A0's and only the front end's cells and
+the views that contain it differ (run record *B0 timing ECO*). At C0 every
+level changed, almost only in threshold flavour (run record *C0 timing
+ECO*). In the C0 top the page input's buffers into the front end are RVT,
+so the page input reaches the front end about 2 ps later at FF than in A0
+and B0. C0 is not released yet.
 
 Open items
 ----------

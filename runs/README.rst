@@ -56,6 +56,9 @@ clean build a33fdb1                            dde_front    final         +32.5 
 B0 ECO on 8c95b0c (``b0_eco``)                 dde_front    final (B0)    +10.9      0          \+12.9  0          0        not kept, 70.6 x 227.3
 39, release build 4451380 (``release``)        scheat_dde   final         +94.6      0          \+14.1  0          0        6,238, 387.1 x 253.3
 40, release build ebc8d68 (``release_1.1``)    scheat_dde   final         +94.6      0          \+14.1  0          0        6,238, 387.1 x 253.3
+C0 ECO on B0, run 4 (``c0_eco``)               dde_lane     final (C0)    +12.8      0          \+12.8  0          0        not kept, 138.2 x 91.3
+C0 ECO on B0, run 4                            dde_front    final (C0)    +8.1       0          \+12.9  0          0        not kept, 70.6 x 227.3
+41, C0 ECO on B0                               scheat_dde   final (C0)    +18.8      0          \+13.5  0          0        not kept, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -71,7 +74,9 @@ frozen A0 layout, and differs from 37 by the ECO stage's six pass-through
 buffers. Run 39, the clean build of release 1.0 (``release.rst``), repeats
 run 38's layouts at every level byte for byte, and run 40, the clean build
 of release 1.1 (``release_1.1.rst``), repeats them again in both revisions. The B0 row is at 869.6 ps,
-in the stage's own timing; the lane and the top needed no B0 change. Runs 1 to 5 of the top used
+in the stage's own timing; the lane and the top needed no B0 change. The
+C0 rows are at 833.3 ps, in the C0 stage's own timing on its own
+extraction, hold the worse of SS and FF. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
 
 Records
@@ -94,4 +99,5 @@ record                      decided
 ``b0_eco.rst``              the B0 timing ECO and its change counts
 ``release.rst``             release 1.0: make signoff from a clean checkout, make release
 ``release_1.1.rst``         release 1.1: the clean rebuild equals 1.0, the hand-off check
+``c0_eco.rst``              the C0 timing ECO's runs, C0 sign-off, own checks and counts
 =========================== ==========================================================

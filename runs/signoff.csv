@@ -51,6 +51,33 @@ dde_front_b0,setup_slack_ns,0.016541
 dde_front_b0,synth_cells,25265
 dde_front_b0,timed_endpoints,28190
 dde_front_b0,wire_length_um,273601
+dde_front_c0,bench_cycles,12730
+dde_front_c0,bench_input_bus_wide,5.2967
+dde_front_c0,bench_lane_rate,1
+dde_front_c0,bench_values_per_cycle,4
+dde_front_c0,bench_values_per_cycle_headers_w28,3.9942
+dde_front_c0,bench_values_per_cycle_headers_w29,3.9942
+dde_front_c0,bench_values_per_cycle_headers_w30,3.9942
+dde_front_c0,bench_values_per_cycle_headers_w31,3.9942
+dde_front_c0,bench_values_per_cycle_headers_w32,3.9942
+dde_front_c0,bench_values_per_cycle_w32,4.0015
+dde_front_c0,bench_values_per_cycle_w64,4.0013
+dde_front_c0,bench_values_per_cycle_w64_input,3.9022
+dde_front_c0,bench_values_per_cycle_wide,4.0029
+dde_front_c0,cell_area_um2,4881.5
+dde_front_c0,core_area_um2,15418.5
+dde_front_c0,die_area_um2,16057.5
+dde_front_c0,eco_changed_share,0.0331028
+dde_front_c0,eco_moved_share,0.00010021
+dde_front_c0,excepted_endpoints,0
+dde_front_c0,exceptions,1
+dde_front_c0,hold_slack_ns,0.012624
+dde_front_c0,period_ns,0.8333
+dde_front_c0,power_mw,47.1258
+dde_front_c0,setup_slack_ns,0.012838
+dde_front_c0,synth_cells,25265
+dde_front_c0,timed_endpoints,28190
+dde_front_c0,wire_length_um,273649
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
@@ -101,6 +128,33 @@ dde_lane_b0,setup_slack_ns,0.033747
 dde_lane_b0,synth_cells,19883
 dde_lane_b0,timed_endpoints,26454
 dde_lane_b0,wire_length_um,178753
+dde_lane_c0,bench_cycles,12730
+dde_lane_c0,bench_input_bus_wide,5.2967
+dde_lane_c0,bench_lane_rate,1
+dde_lane_c0,bench_values_per_cycle,4
+dde_lane_c0,bench_values_per_cycle_headers_w28,3.9942
+dde_lane_c0,bench_values_per_cycle_headers_w29,3.9942
+dde_lane_c0,bench_values_per_cycle_headers_w30,3.9942
+dde_lane_c0,bench_values_per_cycle_headers_w31,3.9942
+dde_lane_c0,bench_values_per_cycle_headers_w32,3.9942
+dde_lane_c0,bench_values_per_cycle_w32,4.0015
+dde_lane_c0,bench_values_per_cycle_w64,4.0013
+dde_lane_c0,bench_values_per_cycle_w64_input,3.9022
+dde_lane_c0,bench_values_per_cycle_wide,4.0029
+dde_lane_c0,cell_area_um2,3972.47
+dde_lane_c0,core_area_um2,12124.7
+dde_lane_c0,die_area_um2,12615.8
+dde_lane_c0,eco_changed_share,0.010773
+dde_lane_c0,eco_moved_share,0
+dde_lane_c0,excepted_endpoints,0
+dde_lane_c0,exceptions,1
+dde_lane_c0,hold_slack_ns,0.012027
+dde_lane_c0,period_ns,0.8333
+dde_lane_c0,power_mw,62.0088
+dde_lane_c0,setup_slack_ns,0.017585
+dde_lane_c0,synth_cells,19883
+dde_lane_c0,timed_endpoints,26454
+dde_lane_c0,wire_length_um,178753
 scheat_dde,bench_cycles,12730
 scheat_dde,bench_input_bus_wide,5.2967
 scheat_dde,bench_lane_rate,1
@@ -159,3 +213,34 @@ scheat_dde_b0,throughput_share,1
 scheat_dde_b0,throughput_share_w32,1.00038
 scheat_dde_b0,timed_endpoints,39714
 scheat_dde_b0,wire_length_um,682928
+scheat_dde_c0,bench_cycles,12730
+scheat_dde_c0,bench_input_bus_wide,5.2967
+scheat_dde_c0,bench_lane_rate,1
+scheat_dde_c0,bench_values_per_cycle,4
+scheat_dde_c0,bench_values_per_cycle_headers_w28,3.9942
+scheat_dde_c0,bench_values_per_cycle_headers_w29,3.9942
+scheat_dde_c0,bench_values_per_cycle_headers_w30,3.9942
+scheat_dde_c0,bench_values_per_cycle_headers_w31,3.9942
+scheat_dde_c0,bench_values_per_cycle_headers_w32,3.9942
+scheat_dde_c0,bench_values_per_cycle_w32,4.0015
+scheat_dde_c0,bench_values_per_cycle_w64,4.0013
+scheat_dde_c0,bench_values_per_cycle_w64_input,3.9022
+scheat_dde_c0,bench_values_per_cycle_wide,4.0029
+scheat_dde_c0,cell_area_um2,6075.84
+scheat_dde_c0,core_area_um2,96651.4
+scheat_dde_c0,die_area_um2,98029.9
+scheat_dde_c0,die_aspect_ratio,1.52836
+scheat_dde_c0,eco_changed_share,0.00732657
+scheat_dde_c0,eco_moved_share,0
+scheat_dde_c0,excepted_endpoints,694
+scheat_dde_c0,exceptions,12
+scheat_dde_c0,hold_slack_ns,0.012903
+scheat_dde_c0,max_delays_ns,5.8
+scheat_dde_c0,period_ns,0.8333
+scheat_dde_c0,power_mw,323.426
+scheat_dde_c0,setup_slack_ns,0.025682
+scheat_dde_c0,synth_cells,27443
+scheat_dde_c0,throughput_share,1
+scheat_dde_c0,throughput_share_w32,1.00038
+scheat_dde_c0,timed_endpoints,39714
+scheat_dde_c0,wire_length_um,682928

@@ -12,9 +12,9 @@ set eco_hold_margin $hold_margin
 set eco_swap_rounds 16
 
 # Page input into the front end
-# In A0 and B0 the page input reached 34 of the front end's pins up to
-# 1.6 ps at FF ahead of the front end's mean clock arrival, from which its
-# zero hold budget counts. Each such pin is driven straight by its port's
+# In A0 and B0 flat timing found the page input reaching 36 of the front
+# end's pins up to 1.5 ps at FF ahead of the front end's mean clock arrival,
+# from which its zero hold budget counts. Each such pin is driven straight by its port's
 # input buffer (BUFx2 LVT), and an RVT buffer arrives 2.1 ps later at FF
 # and costs about 9 ps of the 140 ps or more of setup slack through it.
 # Every page-input buffer that drives the front end goes to RVT.
