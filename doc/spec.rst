@@ -795,3 +795,11 @@ and GDS beside it. After netlist freeze the RTL, the floorplan, the pins, the
 macros, the partition budgets and the clock tree stay as they are. The B0 ECO may resize cells, swap
 their Vt and add buffers. At each level it may move at most 3% of the standard
 cells and add or resize at most 5%, and it adds or removes no flop.
+
+C0 takes the B0 databases to 833.3 ps (1.20 GHz) by a further timing ECO
+under the same rules, with the same port budgets in nanoseconds and its
+limits counted against B0. It swaps the cells of the failing paths to SLVT
+in their own footprints, so that almost nothing moves or is routed again,
+and in the top it makes the page input's buffers into the front end RVT,
+so that the page input arrives after the front end's mean clock arrival at
+FF and its zero hold budget holds (run record *C0 timing ECO*).
