@@ -166,12 +166,24 @@ $(foreach level,$(LEVELS),$(eval $(call global_route_rules,$(level))))
 SIGNOFF_JOBS ?= $(THREADS)
 # --record renews runs/signoff.csv from the runs
 SIGNOFF_FLAGS ?=
+# With RELEASE_BARS=1 every run of make signoff applies the release bars
+# (--release), so that make signoff is also the release run and each
+# configuration runs once. A run that fails then stops nothing: its verdict
+# goes to $(RELEASE)/verdicts.txt, every later configuration still runs, and
+# make signoff fails at the end unless each verdict is SIGNOFF PASS.
+RELEASE_BARS ?=
+# $(call signoff_run,CONFIGURATION,VARIABLES,OUT)
+signoff_run = signoff run signoff/$(1).toml $(2) --out $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  $(if $(RELEASE_BARS),--release > $(3).log 2>&1; code=$$?; \
+    verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(3).log | tail -n 1); \
+    [ -n "$$verdict" ] || verdict="no verdict line (exit $$code)"; \
+    mkdir -p $(RELEASE) && echo "$(1): $$verdict" | tee -a $(RELEASE)/verdicts.txt)
 .PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
 signoff-dde_lane: $(BUILD)/dde_lane/final.done $(BUILD)/dde_lane/views/dde_lane.lef
 signoff-dde_front: $(BUILD)/dde_front/final.done $(BUILD)/dde_front/views/dde_front.lef
 signoff-scheat_dde: signoff-dde_lane signoff-dde_front $(BUILD)/scheat_dde/final.done
 $(foreach l,$(LEVELS),signoff-$(l)):
-	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out $(BUILD)/$(patsubst signoff-%,%,$@)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(patsubst signoff-%,%,$@),,$(BUILD)/$(patsubst signoff-%,%,$@)/signoff)
 
 # The project's own checks: floorplan and scan targets, clock slew and the
 # partition boundaries' skew, flat timing on the sign-off runs' netlists and
@@ -198,10 +210,14 @@ checks:
 # Every revision: A0's sign-off runs, B0's ECO and sign-off runs on them,
 # C0's on B0's, then the project's own checks of each (B0's and C0's rules
 # are in flow/b0.mk and flow/c0.mk)
-signoff: $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde signoff-c0-scheat_dde
-	$(MAKE) checks
-	$(MAKE) checks-b0
-	$(MAKE) checks-c0
+signoff: $(if $(RELEASE_BARS),release-start) $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde signoff-c0-scheat_dde
+	$(if $(RELEASE_BARS),status=0; for checks in checks checks-b0 checks-c0; do $(MAKE) $$checks || status=1; done; \
+	  [ "$$(wc -l < $(RELEASE)/verdicts.txt)" -eq $(words $(RELEASE_CONFIGS)) ] && \
+	  ! grep -v ': SIGNOFF PASS ' $(RELEASE)/verdicts.txt && exit $$status,$(MAKE) checks && $(MAKE) checks-b0 && $(MAKE) checks-c0)
+
+.PHONY: release-start
+release-start:
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 
 # Release: every configuration of both revisions run whole once more with
 # the release bars, on the layouts that make signoff built, each into a

@@ -72,8 +72,7 @@ signoff-b0-dde_lane: b0-dde_lane b0-views-dde_lane
 signoff-b0-dde_front: b0-dde_front b0-views-dde_front
 signoff-b0-scheat_dde: signoff-b0-dde_lane signoff-b0-dde_front b0-scheat_dde
 $(foreach l,$(LEVELS),signoff-b0-$(l)):
-	signoff run signoff/$(patsubst signoff-b0-%,%,$@)_b0.toml -D build=$(BUILD) \
-	  --out $(B0)/$(patsubst signoff-b0-%,%,$@)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(patsubst signoff-b0-%,%,$@)_b0,-D build=$(BUILD),$(B0)/$(patsubst signoff-b0-%,%,$@)/signoff)
 
 # Change counts of every level in one table
 b0-counts: $(foreach l,$(LEVELS),b0-$(l))

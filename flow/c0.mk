@@ -70,8 +70,7 @@ signoff-c0-dde_lane: c0-dde_lane c0-views-dde_lane
 signoff-c0-dde_front: c0-dde_front c0-views-dde_front
 signoff-c0-scheat_dde: signoff-c0-dde_lane signoff-c0-dde_front c0-scheat_dde
 $(foreach l,$(LEVELS),signoff-c0-$(l)):
-	signoff run signoff/$(patsubst signoff-c0-%,%,$@)_c0.toml -D build=$(BUILD) \
-	  --out $(C0)/$(patsubst signoff-c0-%,%,$@)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(patsubst signoff-c0-%,%,$@)_c0,-D build=$(BUILD),$(C0)/$(patsubst signoff-c0-%,%,$@)/signoff)
 
 # Hand-off views of C0 beside A0's and B0's, with a plain SDC of each mode
 # and corner
