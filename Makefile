@@ -293,9 +293,12 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Each SDC read back at every corner in a fresh timer session on the
 # hand-off views alone, against the flow's constraint files, every revision
-# together (B0's and C0's copies are in flow/b0.mk and flow/c0.mk)
+# together (B0's and C0's copies are in flow/b0.mk and flow/c0.mk); and
+# the Liberty views of every level and revision must be faster at FF than
+# at TT, and at TT than at SS, arc by arc
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
 	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0)
+	$(PYTHON) scripts/check_views.py --build $(BUILD) > $(HANDOFF)/views_check.txt; status=$$?; cat $(HANDOFF)/views_check.txt; exit $$status
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))

@@ -61,6 +61,14 @@ check                                bad input                                  
                                      derates                                          slack did not move
                                      the lane's func SDC without the two output       fails: ``drain_ready`` is an unconstrained
                                      delays of ``drain_ready``                        endpoint
+``scripts/check_views.py``           the C0 lane's SS view copied as its FF view      fails: FF/SS 1.00, all 2,340 clock-to-output
+                                                                                      arcs out of corner order
+                                     the C0 front end's and top's views missing       fails: missing ``dde_front_fast.lib`` and
+                                                                                      ``scheat_dde_fast.lib``
+``scripts/layout_sums.py``           release 1.1's list with one lane GDS sum         fails: A0 and B0 ``dde_lane GDS`` differ
+                                     changed in its first hex digit
+                                     a list of the same build without the C0 lane's   fails: ``C0 dde_lane GDS`` missing from the
+                                     GDS                                              earlier list
 ``flow/lib/run_sdc.tcl``             a writer that appends ``source``, a variable     stops: 3 commands are not plain SDC, no file
                                      and an ``if`` to the written file                written
                                      the lane's shift SDC with a delay on a port      stops: the timer warned while reading it
@@ -206,3 +214,20 @@ reach have not changed since. For example::
 
     dde_lane    SLACK func  slow    setup    +63.78 /    +68.78 (-5.00)   hold  +34.90 /  +34.90 (+0.00)   FAIL
     FAULT dde_lane name shift fast hand-off: read_sdc: Warning 366: dde_lane_shift_fast.sdc line 739, port 'in_wdat[5]' not found.
+
+The timing views of every level are written in one layout session a
+corner, from the constraints without their port drivers
+(``flow/lib/run_views.tcl``): with several corners loaded a fast view can
+take the slow corner's clock-to-output and hide hold misses at the top, and
+a clock port's driving cell would count into every arc. ``make handoff``
+now ends with ``scripts/check_views.py``, which reads the three views of
+each level and revision and fails unless each clock-to-output arc is
+strictly faster at FF than at TT and at TT than at SS. On the development
+build of commit a38c406 (A0 and B0 as release 1.1, C0 as signed off) it
+passed at every level of every revision, with FF/SS ratios from 0.52 to
+0.65 (2,340 arcs a lane, 1,908 in the front end, 4,572 at the top). As a
+probe, the C0 lane's FF view was also written in one session with SS and
+FF loaded and ``-corner fast`` named: the layout tool's arcs then equal the
+one-corner view's within 0.01 ps, and without a corner named it stops
+(STA-0103, several scenes). The check guards the flow's rule, not this
+tool's behaviour; the probe is not a test of the rule's absence elsewhere.
