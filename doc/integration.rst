@@ -346,9 +346,10 @@ the views that contain it differ (run record *B0 timing ECO*). At C0 every
 level changed, almost only in threshold flavour (run record *C0 timing
 ECO*). In the C0 top the page input's buffers into the front end are RVT,
 so the page input reaches the front end about 2 ps later at FF than in A0
-and B0. C0 is not released yet.
+and B0. C0 is released in release 1.2 (commit a38c406), signed off at
+every level; B0's lane and top are not signed off (README, open items).
 
 Open items
 ----------
 
-The README lists what is open for both revisions.
+The README lists what is open for each revision.

@@ -59,6 +59,7 @@ B0 ECO on 8c95b0c (``b0_eco``)                 dde_front    final (B0)    +10.9 
 C0 ECO on B0, run 4 (``c0_eco``)               dde_lane     final (C0)    +12.8      0          \+12.8  0          0        not kept, 138.2 x 91.3
 C0 ECO on B0, run 4                            dde_front    final (C0)    +8.1       0          \+12.9  0          0        not kept, 70.6 x 227.3
 41, C0 ECO on B0                               scheat_dde   final (C0)    +18.8      0          \+13.5  0          0        not kept, 387.1 x 253.3
+42, release build a38c406 (``release_1.2``)    scheat_dde   final         +94.6      0          \+14.1  0          0        6,238, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -73,7 +74,9 @@ and the partitions of both builds are byte for byte the same. Run 38 is the
 frozen A0 layout, and differs from 37 by the ECO stage's six pass-through
 buffers. Run 39, the clean build of release 1.0 (``release.rst``), repeats
 run 38's layouts at every level byte for byte, and run 40, the clean build
-of release 1.1 (``release_1.1.rst``), repeats them again in both revisions. The B0 row is at 869.6 ps,
+of release 1.1 (``release_1.1.rst``), repeats them again in both revisions.
+Run 42, the clean build of release 1.2 (``release_1.2.rst``), repeats them
+in A0 and B0 and repeats run 41's C0 layouts at every level. The B0 row is at 869.6 ps,
 in the stage's own timing; the lane and the top needed no B0 change. The
 C0 rows are at 833.3 ps, in the C0 stage's own timing on its own
 extraction, hold the worse of SS and FF. Runs 1 to 5 of the top used
@@ -100,4 +103,6 @@ record                      decided
 ``release.rst``             release 1.0: make signoff from a clean checkout, make release
 ``release_1.1.rst``         release 1.1: the clean rebuild equals 1.0, the hand-off check
 ``c0_eco.rst``              the C0 timing ECO's runs, C0 sign-off, own checks and counts
+``release_1.2.rst``         release 1.2: make signoff with the release bars from a clean
+                            checkout, all three revisions
 =========================== ==========================================================

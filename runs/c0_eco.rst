@@ -196,7 +196,10 @@ Against A0, which adds B0's change to the front end:
 Not run
 -------
 
-``make signoff`` from a clean checkout with C0, the ``--release`` runs of
-the C0 configurations and release 1.2 are not made yet. The hand-off views
+When this record was written, ``make signoff`` from a clean checkout with
+C0, the ``--release`` runs of the C0 configurations and release 1.2 were
+not made yet; they were made later (run record *Release 1.2*: every C0
+level ``SIGNOFF PASS`` under the release bars, layouts equal to this
+record's). The hand-off views
 of C0 were written and read back (``make handoff-c0``: the SDC check passed
 at every level, mode and corner).

@@ -37,6 +37,8 @@ check                                bad input                                  
                                      input (``--cut-output m_axis_tvalid``)
 ``scripts/release_table.py``         the release build before ``make release`` had    fails: no ``report.json`` under
                                      run                                              ``build/release/dde_lane``
+                                     ``--release-bars`` on the development build,     fails: ``dde_lane``'s report was not run with
+                                     whose runs had no release bars                   ``--release``
 ``scripts/clock_checks.py``          a lane SDC with a 40 ps clock-path slew limit    fails: 172 pins of ``core_clk`` over
                                      a lane timing view with 60 ps more insertion     fails: the four lanes 39.5 to 47.7 ps from the
                                                                                       top's registers, over 25 ps

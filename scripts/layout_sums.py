@@ -5,7 +5,8 @@ Writes the sums of a build as a release record's list, and compares them
 with an earlier release's list: the run fails on a missing file and, with
 --compare, on any sum that differs or is missing from either list. A
 revision that the earlier list does not hold at all (C0 against release
-1.1) is listed as new and compared with nothing.
+1.1) is listed as new and compared with nothing; a revision left out of
+--revisions is left out of the earlier list too.
 """
 
 import argparse
@@ -72,7 +73,7 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
 
     if args.compare:
-        earlier = read_list(args.compare)
+        earlier = {k: v for k, v in read_list(args.compare).items() if k[0] in revisions}
         held = {key[0] for key in earlier}
         for key in sorted(k for k in sums if k[0] not in held):
             print(f"{' '.join(key):<28} {'-':<16} {sums[key][0][:16]} new")
@@ -84,7 +85,8 @@ def main():
             verdict = "equal" if now == then else "DIFFERS"
             differ += now != then
             print(f"{' '.join(key):<28} {then[:16]} {now[:16]} {verdict}")
-        print(f"{len(sums) - differ} of {len(set(sums) | set(earlier))} equal")
+        total = len(set(sums) | set(earlier))
+        print(f"{total - differ} of {total} equal")
         if differ:
             sys.exit(1)
 
