@@ -345,17 +345,26 @@ states while the request crosses to the core and back.
 ======= ============= ====== ========== ==============================================
 address name          access reset      meaning
 ======= ============= ====== ========== ==============================================
-0x000   ID            RO     0x0DDE0001 block identifier and version
+0x000   ID            RO     see below  block identifier and version
 0x004   CTRL          RW     0x00000001 [0] enable, the input takes beats
 0x008   STATUS        RO     0          [0] a page is open at the output or queued,
                                         [1] the output FIFO holds a beat
 0x00C   ERR_STATUS    W1C    0          sticky, [0] page header, [1] block header,
                                         [2] truncated
-0x010   PAGE_COUNT    RW     0          pages whose last beat has left ``m_axis``
+0x010   PAGE_COUNT    RW     0          pages whose last beat has left ``m_axis``,
+                                        from D1 on without ``m_axis_tuser``
 0x014   VALUE_COUNT   RW     0          kept values that have left ``m_axis``
 0x018   ERROR_COUNT   RW     0          pages whose last beat left with
                                         ``m_axis_tuser``
 ======= ============= ====== ========== ==============================================
+
+ID and PAGE_COUNT follow the revision. In A0, B0, C0 and D0, ID reads
+0x0DDE0001 and PAGE_COUNT counts every page, so a page that ends in error counts
+in both PAGE_COUNT and ERROR_COUNT. From D1 on, ID reads 0x0DDE0002 and
+PAGE_COUNT counts only the pages whose last beat left ``m_axis`` with
+``m_axis_tuser`` low, so PAGE_COUNT plus ERROR_COUNT is the number of pages sent.
+Software tells the two meanings apart by ID. Nothing else differs between the
+revisions.
 
 The counters are 32 bits and wrap. PAGE_COUNT and ERROR_COUNT count a page's
 last beat, and VALUE_COUNT adds the kept values of each beat (0 to 8). A

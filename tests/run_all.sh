@@ -1,6 +1,6 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
-# coverage and mutants, the lane's flow through placement with its
+# coverage and mutants, the D1 bench, the lane's flow through placement with its
 # equivalence check, and the early sign-off checks of every level.
 set -u
 cd "$(dirname "$0")/.."
@@ -40,6 +40,8 @@ step unit_top bash tests/unit/run_top.sh
 step xcheck bash tests/run_xcheck.sh
 step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench -j 8
+step bench_d1 verdict build/ci/bench_d1.signoff signoff/scheat_dde_d1.toml \
+  --only lock,design,bench --out build/ci/signoff_bench_d1 -j 8
 step flow_lane make ci-flow
 step early_lane verdict build/ci/early_lane.signoff signoff/dde_lane.toml \
   --early build/dde_lane/place.def --out build/ci/early_lane -j 8
