@@ -10,6 +10,8 @@ turns the four lane totals of a block into four bases, the lanes add their base
 as they drain, and the top merges the lanes back into page order on a 512-bit
 stream. The block is built in ASAP7 at 1.10 GHz (0.9091 ns) for the A0 revision
 and brought to 1.15 GHz (0.8696 ns) for B0 by a timing ECO on the A0 databases.
+C0 takes B0 to 1.20 GHz (0.8333 ns) by a second timing ECO. D0 is C0 with spare
+cells in the base layers, and D1 changes two registers in metal alone on D0.
 
 The ports and registers seen from outside are specified in *Interface*. The
 ports between the partitions, the page format in full and the register map are
@@ -304,6 +306,12 @@ them, because the counters sit far from the output FIFO. A counter therefore
 includes a beat from the second ``core_clk`` edge after the one at which the
 beat left.
 
+From D1 on the page event is registered at the first of those registers only
+when the error event is low, so PAGE_COUNT counts good pages, and ID reads
+0x0DDE0002 (*Interface*, section "Registers"). The RTL builds D1 with the define
+``DDE_REV_D1``, which ``designs/scheat_dde_d1.json`` names. Without it the RTL
+is the A0 to D0 design, and every level's netlist is the same as before.
+
 Pass-through
 ~~~~~~~~~~~~
 
@@ -524,7 +532,8 @@ Clocks, resets and modes
 ==================== ========== ================================ ==========
 clock                port       functional                       shift
 ==================== ========== ================================ ==========
-core clock           core_clk   0.9091 ns (A0), 0.8696 ns (B0)   10 ns
+core clock           core_clk   0.9091 ns (A0), 0.8696 ns (B0),  10 ns
+                                0.8333 ns (C0, D0, D1)
 APB clock            apb_clk    10 ns, asynchronous to core_clk  10 ns
 ==================== ========== ================================ ==========
 
@@ -803,3 +812,71 @@ in their own footprints, so that almost nothing moves or is routed again,
 and in the top it makes the page input's buffers into the front end RVT,
 so that the page input arrives after the front end's mean clock arrival at
 FF and its zero hold budget holds (run record *C0 timing ECO*).
+
+Spare cells
+-----------
+
+A late fix must not cost new base masks, so from D0 on every level carries
+spare gates in its base layers. A fix then rewires them in metal alone, as D1
+does. Spares stand in islands of 15 cells, placed together where fill stood:
+
+============= ================== =====
+cell          ASAP7 master (LVT) count
+============= ================== =====
+NAND2         ``NAND2x1``        2
+NOR2          ``NOR2x1``         2
+AND2          ``AND2x2``         2
+OR2           ``OR2x2``          1
+inverter      ``INVx1``          2
+AOI21         ``AOI21x1``        1
+OAI21         ``OAI21x1``        1
+mux           ``AO22x1``         1
+XOR2          ``XOR2x1``         1
+tie high      ``TIEHIx1``        1
+tie low       ``TIELOx1``        1
+============= ================== =====
+
+ASAP7 has no mux cell, so the island's mux is its AO22 with one of the
+island's inverters on the select. Every input of an island is tied to its TIELO and
+every output is open, so the spares draw only leakage and switch never. The
+TIEHI serves a fix that needs a constant 1. An island holds enough for a fix of
+a few gates (D1 takes eight cells from two islands). Islands hold no flops. A
+spare flop could only be clocked by rewiring a leaf of the clock tree, which a
+metal-only fix keeps as it is, so a fix that needs a register is a base-layer
+change.
+
+Every spare's instance name is ``spare_NN_KIND`` (``spare_07_nand2_1``, and
+``spare_07_tielo`` for its tie), and the tie net is ``spare_NN_low``.
+
+The islands are planned on a grid. Each square of the level's pitch that holds
+standard cells gets one island at the centroid of those cells, so that it lands
+among logic and not on a macro. A standard cell more than 25 um from every
+centroid then gets an island of its own, so that after legalization no
+standard cell lies more than 30 um from an island's centre. The pitch sets the
+share at about 1% of the level's standard cells:
+
+=========== ====== ======= ===========
+level       pitch  islands share
+=========== ====== ======= ===========
+lane        28 um  18      1.1%
+front end   33 um  21      1.05%
+top         40 um  46      1.8%
+=========== ====== ======= ===========
+
+The top's logic lies in long channels between the partitions, so reach and not
+the share sets its count: 40 um squares give 40 islands, and six more bring the
+channels' far ends within reach.
+
+The spares are added by one stage per level on C0's final database
+(``flow/lib/run_d0.tcl``). It removes the fill, places the islands with every
+C0 cell locked, routes the ties and fills again, so no C0 cell moves, changes
+size or goes, and the clock tree, pins, ports and outline stay as C0's. The top
+takes the partitions' D0 views. ``scripts/spare_cells.py`` measures every level
+(count by master, share, and the largest distance from a standard cell to an
+island) and fails past 30 um.
+
+A metal-only fix takes the nearest free spares of the kinds it needs, takes
+their inputs off the tie and wires them into the logic. Only the nets that the
+fix touches get new wires, on M1 to M7. Every other net keeps its wiring
+exactly, and no cell, fill included, is added, moved, resized or removed.
+
