@@ -208,12 +208,45 @@ checks:
 	$(PYTHON) scripts/rail_drop.py --build $(BUILD)
 
 # Every revision: A0's sign-off runs, B0's ECO and sign-off runs on them,
-# C0's on B0's, then the project's own checks of each (B0's and C0's rules
-# are in flow/b0.mk and flow/c0.mk)
-signoff: $(if $(RELEASE_BARS),release-start) $(foreach l,$(LEVELS),signoff-$(l)) signoff-b0-scheat_dde signoff-c0-scheat_dde
-	$(if $(RELEASE_BARS),status=0; for checks in checks checks-b0 checks-c0; do $(MAKE) $$checks || status=1; done; \
+# C0's on B0's, D0's spares on C0 and D1's change on D0, then the project's
+# own checks of each (the later revisions' rules are in flow/b0.mk to
+# flow/d1.mk). REVISIONS names the revisions to sign off; the layouts of
+# every revision are built all the same. A revision left out must give final
+# layouts equal byte for byte to the last release's (layout-sums), whose
+# sign-off runs then stand for it.
+REVISIONS ?= a0 b0 c0 d0 d1
+ALL_REVISIONS := a0 b0 c0 d0 d1
+SIGNOFF_a0 := signoff-scheat_dde
+SIGNOFF_b0 := signoff-b0-scheat_dde
+SIGNOFF_c0 := signoff-c0-scheat_dde
+SIGNOFF_d0 := signoff-d0-scheat_dde
+SIGNOFF_d1 := signoff-d1-scheat_dde
+CHECKS_a0 := checks
+CHECKS_b0 := checks-b0
+CHECKS_c0 := checks-c0
+CHECKS_d0 := checks-d0
+CHECKS_d1 := checks-d1
+CONFIGS_a0 := dde_lane dde_front scheat_dde
+CONFIGS_b0 := dde_lane_b0 dde_front_b0 scheat_dde_b0
+CONFIGS_c0 := dde_lane_c0 dde_front_c0 scheat_dde_c0
+CONFIGS_d0 := dde_lane_d0 dde_front_d0 scheat_dde_d0
+CONFIGS_d1 := dde_lane_d0 dde_front_d0 scheat_dde_d1
+SKIPPED_REVISIONS := $(filter-out $(REVISIONS),$(ALL_REVISIONS))
+SIGNOFF_CHECKS := $(foreach r,$(REVISIONS),$(CHECKS_$(r)))
+signoff: $(if $(RELEASE_BARS),release-start) $(foreach r,$(REVISIONS),$(SIGNOFF_$(r))) $(if $(SKIPPED_REVISIONS),layout-sums)
+	$(if $(RELEASE_BARS),status=0; for checks in $(SIGNOFF_CHECKS); do $(MAKE) $$checks || status=1; done; \
 	  [ "$$(wc -l < $(RELEASE)/verdicts.txt)" -eq $(words $(RELEASE_CONFIGS)) ] && \
-	  ! grep -v ': SIGNOFF PASS ' $(RELEASE)/verdicts.txt && exit $$status,$(MAKE) checks && $(MAKE) checks-b0 && $(MAKE) checks-c0)
+	  ! grep -v ': SIGNOFF PASS ' $(RELEASE)/verdicts.txt && exit $$status,$(foreach c,$(SIGNOFF_CHECKS),$(MAKE) $(c) &&) true)
+
+# Final layouts of every revision against the last release's list: a
+# revision that the list holds must be equal byte for byte, and the others
+# are listed as new
+LAYOUT_SUMS_EARLIER := runs/layout_sums_1.2.txt
+.PHONY: layout-sums
+layout-sums: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.done $(B0)/$(l)/final.done $(C0)/$(l)/final.done $(D0)/$(l)/final.done) $(D1)/scheat_dde/final.done
+	mkdir -p $(RELEASE)
+	$(PYTHON) scripts/layout_sums.py --build $(BUILD) --label "this build" --out $(RELEASE)/layout_sums.txt \
+	  --compare $(LAYOUT_SUMS_EARLIER)
 
 .PHONY: release-start
 release-start:
@@ -226,13 +259,15 @@ release-start:
 # before gave; the verdicts are written to $(RELEASE)/verdicts.txt, and the
 # target fails unless each is SIGNOFF PASS.
 RELEASE := $(BUILD)/release
-RELEASE_CONFIGS := dde_lane dde_front scheat_dde dde_lane_b0 dde_front_b0 scheat_dde_b0 dde_lane_c0 dde_front_c0 scheat_dde_c0
+# each configuration once, in order
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+RELEASE_CONFIGS := $(call unique,$(foreach r,$(REVISIONS),$(CONFIGS_$(r))))
 .PHONY: release
 release:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	status=0; \
 	for name in $(RELEASE_CONFIGS); do \
-	  case $$name in *_b0|*_c0) vars="-D build=$(BUILD)";; *) vars="";; esac; \
+	  case $$name in *_b0|*_c0|*_d0|*_d1) vars="-D build=$(BUILD)";; *) vars="";; esac; \
 	  signoff run signoff/$$name.toml $$vars --release --out $(RELEASE)/$$name -j $(SIGNOFF_JOBS) \
 	    > $(RELEASE)/$$name.log 2>&1; code=$$?; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(RELEASE)/$$name.log | tail -n 1); \
@@ -293,12 +328,12 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Each SDC read back at every corner in a fresh timer session on the
 # hand-off views alone, against the flow's constraint files, every revision
-# together (B0's and C0's copies are in flow/b0.mk and flow/c0.mk); and
-# the Liberty views of every level and revision must be faster at FF than
-# at TT, and at TT than at SS, arc by arc
+# together (the later revisions' own copies are in flow/b0.mk to
+# flow/d1.mk); and the Liberty views of every level and revision must be
+# faster at FF than at TT, and at TT than at SS, arc by arc
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
-	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0)
-	$(PYTHON) scripts/check_views.py --build $(BUILD) > $(HANDOFF)/views_check.txt; status=$$?; cat $(HANDOFF)/views_check.txt; exit $$status
+	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0) d0=$(HANDOFF_D0) d1=$(HANDOFF_D1)
+	$(PYTHON) scripts/check_views.py --build $(BUILD) --revisions A0,B0,C0,D0,D1 > $(HANDOFF)/views_check.txt; status=$$?; cat $(HANDOFF)/views_check.txt; exit $$status
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))
@@ -335,3 +370,5 @@ test:
 # B0 timing ECO, its views and sign-off
 include flow/b0.mk
 include flow/c0.mk
+include flow/d0.mk
+include flow/d1.mk

@@ -349,6 +349,32 @@ so the page input reaches the front end about 2 ps later at FF than in A0
 and B0. C0 is released in release 1.2 (commit a38c406), signed off at
 every level; B0's lane and top are not signed off (README, open items).
 
+D0 and D1
+---------
+
+D0 is C0 with spare cells in every level's base layers, and D1 makes the
+register change of the interface document (PAGE_COUNT counts good pages, ID
+reads 0x0DDE0002) on D0's top in metal alone. Both keep C0's clock, port
+budgets, outline, pins, bump sites and scan chains, and D1 takes D0's
+partitions unchanged, so a chip floorplan made for A0 takes them too. The
+spares draw leakage alone (specification, section *Spare cells*).
+
+================== ================================== ==================================
+                   D0                                 D1
+================== ================================== ==================================
+databases          ``build/d0/LEVEL/final/``          ``build/d1/scheat_dde/final/``,
+                                                      partitions D0's
+views              ``build/handoff/d0/LEVEL/``        ``build/handoff/d1/scheat_dde/``,
+                                                      partitions D0's
+``func`` SDC       ``LEVEL_func_c0_CORNER.sdc``       ``scheat_dde_func_c0_CORNER.sdc``
+                   (833.3 ps)                         (833.3 ps)
+RTL                as A0 to C0                        the same files with the define
+                                                      ``DDE_REV_D1``
+================== ================================== ==================================
+
+A chip that carries D1 must be verified with ``DDE_REV_D1`` set, because
+its PAGE_COUNT and ID differ from every earlier revision's.
+
 Open items
 ----------
 

@@ -18,7 +18,9 @@ import sys
 from pathlib import Path
 
 LEVELS = ["dde_lane", "dde_front", "scheat_dde"]
-FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/"}
+FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/"}
+# D1 changes the top alone, and its partitions are D0's, checked there
+OWN_LEVELS = {"D1": ["scheat_dde"]}
 CORNERS = ["fast", "typical", "slow"]
 
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
@@ -68,8 +70,8 @@ def arcs(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True, help="the build folder that holds A0, b0/ and c0/")
-    parser.add_argument("--revisions", default="A0,B0,C0")
+    parser.add_argument("--build", required=True, help="the build folder that holds A0 and the later revisions' folders")
+    parser.add_argument("--revisions", default=",".join(FOLDERS))
     args = parser.parse_args()
 
     failed = False
@@ -77,6 +79,9 @@ def main():
         if revision not in FOLDERS:
             sys.exit(f"unknown revision {revision}")
         for level in LEVELS:
+            if level not in OWN_LEVELS.get(revision, LEVELS):
+                print(f"{revision} {level:<10} D0's views, checked with D0")
+                continue
             folder = Path(args.build) / f"{FOLDERS[revision]}{level}" / "views"
             views = {}
             for corner in CORNERS:

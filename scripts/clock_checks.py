@@ -21,8 +21,11 @@ CORNERS = ("slow", "fast")
 SESSION_SCRIPT = "scripts/clock_checks.tcl"
 SESSION_SECONDS = 900
 SINK_ROLES = ("register", "macro", "partition")
-# B0 and C0 layouts lie in their own trees under the build folder
-REVISIONS = ("a0", "b0", "c0")
+# Revisions from B0 on lie in their own trees under the build folder. D1
+# changes the top alone and reads D0's partitions, layouts and
+# configurations as they are.
+REVISIONS = ("a0", "b0", "c0", "d0", "d1")
+INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0"}
 
 
 class Fault(Exception):
@@ -30,6 +33,16 @@ class Fault(Exception):
 
 
 # Layout sessions
+
+def level_revision(revision, level):
+    return INHERITED.get((revision, level), revision)
+
+
+def layout_tree(arguments, level):
+    """The folder that holds the level's layout in the revision checked."""
+    revision = level_revision(arguments.revision, level)
+    return pathlib.Path(arguments.build) / ("" if revision == "a0" else revision)
+
 
 def layout_tool():
     if os.environ.get("LAYOUT_TOOL"):
@@ -56,7 +69,7 @@ def final_files(build, level):
 
 
 def run_session(arguments, level, mode, corner, sdc=None, tag="", spef=None):
-    build = pathlib.Path(arguments.build)
+    build = layout_tree(arguments, level)
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     name = f"{level}_{mode}_{corner}{tag}"
@@ -373,7 +386,7 @@ def uncertainty(session, clock, side):
     return found
 
 
-def judge_boundaries(session, build, views, faults):
+def judge_boundaries(session, trees, views, faults):
     name = session["name"]
     clock = "core_clk"
     top = insertion(session, clock)
@@ -391,7 +404,8 @@ def judge_boundaries(session, build, views, faults):
         partition = pin["master"]
         instance = pin["pin"].rsplit("/", 1)[0]
         port = pin["pin"].rsplit("/", 1)[1]
-        view = pathlib.Path(views.get(partition, build / partition / "views")) / f"{partition}_{session['corner']}.lib"
+        folder = views.get(partition, trees[partition] / partition / "views")
+        view = pathlib.Path(folder) / f"{partition}_{session['corner']}.lib"
         if not view.is_file():
             faults.append(f"{name}: {view} is missing")
             continue
@@ -406,7 +420,7 @@ def judge_boundaries(session, build, views, faults):
             "corner": session["corner"], "mode": session["mode"], "instance": instance, "partition": partition,
             "pin_arrival": arrival, "pin_slew": pin["rise"], "view": str(view),
             "view_earliest": earliest, "view_latest": latest, "view_insertion": (earliest + latest) / 2,
-            "recorded_insertion": recorded_insertion(build, partition, session["corner"], clock),
+            "recorded_insertion": recorded_insertion(trees[partition], partition, session["corner"], clock),
             "top_mean": top["mean"], "limit": limit,
         }
         row["skew_view"] = arrival + row["view_insertion"] - top["mean"]
@@ -492,7 +506,7 @@ def boundary_table(rows):
 # Runs
 
 def check(arguments, levels, modes, corners, sdcs, views, tag="", spef=None):
-    build = pathlib.Path(arguments.build)
+    trees = {level: layout_tree(arguments, level) for level in LEVELS}
     sessions, boundaries, faults = [], [], []
     for level in levels:
         for mode in modes:
@@ -503,7 +517,7 @@ def check(arguments, levels, modes, corners, sdcs, views, tag="", spef=None):
                     session["name"] = label
                     judge_session(session, faults)
                     if level == TOP:
-                        boundaries += judge_boundaries(session, build, views, faults)
+                        boundaries += judge_boundaries(session, trees, views, faults)
                 except Fault as fault:
                     faults.append(f"{label}: {fault}")
                     continue
@@ -520,9 +534,10 @@ def sdc_notes(sessions):
             for sdc, lines in sorted(found.items())]
 
 
-def view_notes(boundaries, build):
+def view_notes(boundaries, arguments):
     notes = []
     for partition in sorted({row["partition"] for row in boundaries}):
+        build = layout_tree(arguments, partition)
         database = build / partition / "final" / f"{partition}.odb"
         stamp = build / partition / "views.sum"
         digest = hashlib.sha256(database.read_bytes()).hexdigest() if database.is_file() else None
@@ -550,7 +565,7 @@ def report(arguments, sessions, boundaries, faults, out, title):
                    for session in sessions]
     sections += ["", "Drivers without parasitics", table(["level", "mode", "corner", "drivers", "with loads",
                                                           "in part"], unannotated)]
-    sections += [""] + view_notes(boundaries, pathlib.Path(arguments.build))
+    sections += [""] + view_notes(boundaries, arguments)
     sections += [""] + [f"FAIL: {fault}" for fault in faults]
     sections.append("clock checks: " + ("FAIL" if faults else "PASS"))
     text = "\n".join(sections)
@@ -581,7 +596,7 @@ PROVOKED_SHIFT_PS = 60.0
 
 def provoke(arguments, sdcs):
     out = pathlib.Path(arguments.out) / "provoke"
-    build = pathlib.Path(arguments.build)
+    build = layout_tree(arguments, "dde_lane")
     out.mkdir(parents=True, exist_ok=True)
     seen = []
 
@@ -651,7 +666,7 @@ def revision_sdcs(revision):
         return {}
     sdcs = {}
     for level in LEVELS:
-        path = pathlib.Path(f"signoff/{level}_{revision}.toml")
+        path = pathlib.Path(f"signoff/{level}_{level_revision(revision, level)}.toml")
         try:
             modes = tomllib.loads(path.read_text())["mode"]
         except (OSError, ValueError, KeyError) as error:
@@ -686,16 +701,15 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--build", default="build")
     parser.add_argument("--revision", choices=REVISIONS, default="a0",
-                        help="b0 or c0 checks the layouts under BUILD/b0 or BUILD/c0 with the SDCs of that "
-                             "revision's sign-off configurations")
-    parser.add_argument("--out", help="default build/clockcheck, or build/REVISION/clockcheck for B0 and C0")
+                        help="from b0 on, checks the layouts under BUILD/REVISION with the SDCs of that "
+                             "revision's sign-off configurations; d1 takes its partitions from d0")
+    parser.add_argument("--out", help="default build/clockcheck, or build/REVISION/clockcheck from B0 on")
     parser.add_argument("--provoke", action="store_true",
                         help="run the checks on planted faults, and fail unless each of them fails")
     arguments = parser.parse_args()
-    tree = "" if arguments.revision == "a0" else arguments.revision
-    arguments.build = str(pathlib.Path(arguments.build) / tree)
     if arguments.out is None:
-        arguments.out = str(pathlib.Path("build") / tree / "clockcheck")
+        arguments.out = str(pathlib.Path("build") / ("" if arguments.revision == "a0" else arguments.revision)
+                            / "clockcheck")
     try:
         sdcs = revision_sdcs(arguments.revision) | pairs(arguments.sdc, ":")
         if arguments.provoke:

@@ -26,20 +26,28 @@ CROSSINGS = {
 SESSION_SECONDS = 1800
 
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1")}
+
+# D1 changes the top alone and reads D0's partitions as they are, with
+# D0's configurations and sign-off runs.
+INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0"}
 
 # A partition port whose flat hold is faster than the zero hold budget
 # outside was only noted up to B0, where it reached 1.5 ps at 36 page-input
 # ports of the front end at FF. From C0 on it fails.
-HOLD_BUDGET = {"a0": "note", "b0": "note", "c0": "fail"}
+HOLD_BUDGET = {"a0": "note", "b0": "note", "c0": "fail", "d0": "fail", "d1": "fail"}
 
 
 class Fault(Exception):
     pass
 
 
+def level_revision(level, revision):
+    return INHERITED.get((revision, level), revision)
+
+
 def configuration(level, revision):
-    suffix, _ = REVISIONS[revision]
+    suffix, _ = REVISIONS[level_revision(level, revision)]
     with open(ROOT / f"signoff/{level}{suffix}.toml", "rb") as file:
         settings = tomllib.load(file)
     with open(ROOT / settings["design"]) as file:
@@ -209,10 +217,11 @@ def parse_session(out, flat):
 # Inputs
 
 def input_paths(arguments, levels):
-    build = pathlib.Path(os.environ.get("BUILD", ROOT / "build")) / REVISIONS[arguments.revision][1]
+    root = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
     netlists = {}
     parasitics = {}
     for level in levels:
+        build = root / REVISIONS[level_revision(level, arguments.revision)][1]
         if level in arguments.flow:
             netlists[level] = build / level / "final" / f"{level}.v"
             for corner in CORNERS:
@@ -259,11 +268,11 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL[:CORNER]=PATH")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
-                        help="b0 or c0 reads the levels' configurations of that revision and the layouts under "
-                             "BUILD/b0 or BUILD/c0")
+                        help="from b0 on, reads the levels' configurations of that revision and the layouts under "
+                             "BUILD/REVISION; d1 takes its partitions' from d0")
     parser.add_argument("--hold-budget", choices=["note", "fail"],
-                        help="what a port under the zero hold budget does; default note for A0 and B0, fail for C0")
-    parser.add_argument("--out", help="default build/flat, or build/REVISION/flat for B0 and C0")
+                        help="what a port under the zero hold budget does; default note for A0 and B0, fail from C0 on")
+    parser.add_argument("--out", help="default build/flat, or build/REVISION/flat from B0 on")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--cpus", default=os.environ.get("CPUS", tools_setting("CPUS", "0-7")))
     parser.add_argument("--threads", type=int, default=4)

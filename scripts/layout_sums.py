@@ -5,8 +5,10 @@ Writes the sums of a build as a release record's list, and compares them
 with an earlier release's list: the run fails on a missing file and, with
 --compare, on any sum that differs or is missing from either list. A
 revision that the earlier list does not hold at all (C0 against release
-1.1) is listed as new and compared with nothing; a revision left out of
---revisions is left out of the earlier list too.
+1.1, D0 and D1 against 1.2) is listed as new and compared with nothing; a
+revision left out of --revisions is left out of the earlier list too. D1
+has a layout of its own only at the top, so its partitions are listed
+under D0 alone.
 """
 
 import argparse
@@ -15,7 +17,8 @@ import sys
 from pathlib import Path
 
 LEVELS = ["dde_lane", "dde_front", "scheat_dde"]
-FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/"}
+FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/"}
+OWN_LEVELS = {"D1": ["scheat_dde"]}
 KINDS = [("DEF", "def"), ("GDS", "gds"), ("netlist", "v")]
 
 
@@ -31,7 +34,7 @@ def measure(build, revisions):
     sums = {}
     for revision in revisions:
         folder = FOLDERS[revision]
-        for level in LEVELS:
+        for level in OWN_LEVELS.get(revision, LEVELS):
             for kind, suffix in KINDS:
                 path = Path(build) / f"{folder}{level}" / "final" / f"{level}.{suffix}"
                 if not path.is_file():
@@ -54,8 +57,8 @@ def read_list(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True, help="the build folder that holds A0, b0/ and c0/")
-    parser.add_argument("--revisions", default="A0,B0,C0", help="comma-separated, of A0, B0, C0")
+    parser.add_argument("--build", required=True, help="the build folder that holds A0 and the later revisions' folders")
+    parser.add_argument("--revisions", default=",".join(FOLDERS), help=f"comma-separated, of {', '.join(FOLDERS)}")
     parser.add_argument("--label", required=True, help="release and commit, for the header")
     parser.add_argument("--out", required=True)
     parser.add_argument("--compare", help="an earlier release's list")

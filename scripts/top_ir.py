@@ -18,7 +18,7 @@ NETS = ["VDD", "VSS"]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 SESSION_SECONDS = 1800
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1")}
 
 
 class Fault(Exception):
@@ -152,12 +152,12 @@ def worst_node(path, net, volts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
-                        help="b0 or c0 reads the top's configuration of that revision, and by default its layout "
-                             "and sign-off run")
+                        help="from b0 on, reads the top's configuration of that revision, and by default its "
+                             "layout and sign-off run")
     parser.add_argument("--build", default="build", help="build folder, the $build of the configuration")
     parser.add_argument("--signoff", help="the top's sign-off run, default BUILD[/REVISION]/scheat_dde/signoff")
     parser.add_argument("--def-file", help="default BUILD[/REVISION]/scheat_dde/final/scheat_dde.def")
-    parser.add_argument("--out", help="default build/checks/top_ir, or build/REVISION/checks/top_ir for B0 and C0")
+    parser.add_argument("--out", help="default build/checks/top_ir, or build/REVISION/checks/top_ir from B0 on")
     parser.add_argument("--piece-um", type=float, default=5.4, help="length of a supply pin piece")
     parser.add_argument("--whole-pins", action="store_true", help="leave the partitions' pins whole")
     arguments = parser.parse_args()
