@@ -243,7 +243,7 @@ signoff: $(if $(RELEASE_BARS),release-start) $(foreach r,$(REVISIONS),$(SIGNOFF_
 # are listed as new
 LAYOUT_SUMS_EARLIER := runs/layout_sums_1.2.txt
 .PHONY: layout-sums
-layout-sums: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.done $(B0)/$(l)/final.done $(C0)/$(l)/final.done $(D0)/$(l)/final.done) $(D1)/scheat_dde/final.done
+layout-sums: $(foreach l,$(LEVELS),$(foreach tree,$(BUILD) $(BUILD)/b0 $(BUILD)/c0 $(BUILD)/d0,$(tree)/$(l)/final.done)) $(BUILD)/d1/scheat_dde/final.done
 	mkdir -p $(RELEASE)
 	$(PYTHON) scripts/layout_sums.py --build $(BUILD) --label "this build" --out $(RELEASE)/layout_sums.txt \
 	  --compare $(LAYOUT_SUMS_EARLIER)
