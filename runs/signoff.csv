@@ -78,6 +78,33 @@ dde_front_c0,setup_slack_ns,0.012838
 dde_front_c0,synth_cells,25265
 dde_front_c0,timed_endpoints,28190
 dde_front_c0,wire_length_um,273649
+dde_front_d0,bench_cycles,12730
+dde_front_d0,bench_input_bus_wide,5.2967
+dde_front_d0,bench_lane_rate,1
+dde_front_d0,bench_values_per_cycle,4
+dde_front_d0,bench_values_per_cycle_headers_w28,3.9942
+dde_front_d0,bench_values_per_cycle_headers_w29,3.9942
+dde_front_d0,bench_values_per_cycle_headers_w30,3.9942
+dde_front_d0,bench_values_per_cycle_headers_w31,3.9942
+dde_front_d0,bench_values_per_cycle_headers_w32,3.9942
+dde_front_d0,bench_values_per_cycle_w32,4.0015
+dde_front_d0,bench_values_per_cycle_w64,4.0013
+dde_front_d0,bench_values_per_cycle_w64_input,3.9022
+dde_front_d0,bench_values_per_cycle_wide,4.0029
+dde_front_d0,cell_area_um2,4909.36
+dde_front_d0,core_area_um2,15418.5
+dde_front_d0,die_area_um2,16057.5
+dde_front_d0,eco_changed_share,0.00981374
+dde_front_d0,eco_moved_share,0
+dde_front_d0,excepted_endpoints,0
+dde_front_d0,exceptions,1
+dde_front_d0,hold_slack_ns,0.012624
+dde_front_d0,period_ns,0.8333
+dde_front_d0,power_mw,47.1264
+dde_front_d0,setup_slack_ns,0.012838
+dde_front_d0,synth_cells,25265
+dde_front_d0,timed_endpoints,28190
+dde_front_d0,wire_length_um,273816
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
@@ -155,6 +182,33 @@ dde_lane_c0,setup_slack_ns,0.017585
 dde_lane_c0,synth_cells,19883
 dde_lane_c0,timed_endpoints,26454
 dde_lane_c0,wire_length_um,178753
+dde_lane_d0,bench_cycles,12730
+dde_lane_d0,bench_input_bus_wide,5.2967
+dde_lane_d0,bench_lane_rate,1
+dde_lane_d0,bench_values_per_cycle,4
+dde_lane_d0,bench_values_per_cycle_headers_w28,3.9942
+dde_lane_d0,bench_values_per_cycle_headers_w29,3.9942
+dde_lane_d0,bench_values_per_cycle_headers_w30,3.9942
+dde_lane_d0,bench_values_per_cycle_headers_w31,3.9942
+dde_lane_d0,bench_values_per_cycle_headers_w32,3.9942
+dde_lane_d0,bench_values_per_cycle_w32,4.0015
+dde_lane_d0,bench_values_per_cycle_w64,4.0013
+dde_lane_d0,bench_values_per_cycle_w64_input,3.9022
+dde_lane_d0,bench_values_per_cycle_wide,4.0029
+dde_lane_d0,cell_area_um2,3996.35
+dde_lane_d0,core_area_um2,12124.7
+dde_lane_d0,die_area_um2,12615.8
+dde_lane_d0,eco_changed_share,0.0103542
+dde_lane_d0,eco_moved_share,0
+dde_lane_d0,excepted_endpoints,0
+dde_lane_d0,exceptions,1
+dde_lane_d0,hold_slack_ns,0.012027
+dde_lane_d0,period_ns,0.8333
+dde_lane_d0,power_mw,62.0095
+dde_lane_d0,setup_slack_ns,0.017584
+dde_lane_d0,synth_cells,19883
+dde_lane_d0,timed_endpoints,26454
+dde_lane_d0,wire_length_um,178896
 scheat_dde,bench_cycles,12730
 scheat_dde,bench_input_bus_wide,5.2967
 scheat_dde,bench_lane_rate,1
@@ -244,3 +298,65 @@ scheat_dde_c0,throughput_share,1
 scheat_dde_c0,throughput_share_w32,1.00038
 scheat_dde_c0,timed_endpoints,39714
 scheat_dde_c0,wire_length_um,682928
+scheat_dde_d0,bench_cycles,12730
+scheat_dde_d0,bench_input_bus_wide,5.2967
+scheat_dde_d0,bench_lane_rate,1
+scheat_dde_d0,bench_values_per_cycle,4
+scheat_dde_d0,bench_values_per_cycle_headers_w28,3.9942
+scheat_dde_d0,bench_values_per_cycle_headers_w29,3.9942
+scheat_dde_d0,bench_values_per_cycle_headers_w30,3.9942
+scheat_dde_d0,bench_values_per_cycle_headers_w31,3.9942
+scheat_dde_d0,bench_values_per_cycle_headers_w32,3.9942
+scheat_dde_d0,bench_values_per_cycle_w32,4.0015
+scheat_dde_d0,bench_values_per_cycle_w64,4.0013
+scheat_dde_d0,bench_values_per_cycle_w64_input,3.9022
+scheat_dde_d0,bench_values_per_cycle_wide,4.0029
+scheat_dde_d0,cell_area_um2,6136.87
+scheat_dde_d0,core_area_um2,96651.4
+scheat_dde_d0,die_area_um2,98029.9
+scheat_dde_d0,die_aspect_ratio,1.52836
+scheat_dde_d0,eco_changed_share,0.0164782
+scheat_dde_d0,eco_moved_share,0
+scheat_dde_d0,excepted_endpoints,694
+scheat_dde_d0,exceptions,12
+scheat_dde_d0,hold_slack_ns,0.012903
+scheat_dde_d0,max_delays_ns,5.8
+scheat_dde_d0,period_ns,0.8333
+scheat_dde_d0,power_mw,323.431
+scheat_dde_d0,setup_slack_ns,0.025681
+scheat_dde_d0,synth_cells,27443
+scheat_dde_d0,throughput_share,1
+scheat_dde_d0,throughput_share_w32,1.00038
+scheat_dde_d0,timed_endpoints,39714
+scheat_dde_d0,wire_length_um,683319
+scheat_dde_d1,bench_cycles,12730
+scheat_dde_d1,bench_input_bus_wide,5.2967
+scheat_dde_d1,bench_lane_rate,1
+scheat_dde_d1,bench_values_per_cycle,4
+scheat_dde_d1,bench_values_per_cycle_headers_w28,3.9942
+scheat_dde_d1,bench_values_per_cycle_headers_w29,3.9942
+scheat_dde_d1,bench_values_per_cycle_headers_w30,3.9942
+scheat_dde_d1,bench_values_per_cycle_headers_w31,3.9942
+scheat_dde_d1,bench_values_per_cycle_headers_w32,3.9942
+scheat_dde_d1,bench_values_per_cycle_w32,4.0015
+scheat_dde_d1,bench_values_per_cycle_w64,4.0013
+scheat_dde_d1,bench_values_per_cycle_w64_input,3.9022
+scheat_dde_d1,bench_values_per_cycle_wide,4.0029
+scheat_dde_d1,cell_area_um2,6136.87
+scheat_dde_d1,core_area_um2,96651.4
+scheat_dde_d1,die_area_um2,98029.9
+scheat_dde_d1,die_aspect_ratio,1.52836
+scheat_dde_d1,eco_changed_share,0
+scheat_dde_d1,eco_moved_share,0
+scheat_dde_d1,excepted_endpoints,694
+scheat_dde_d1,exceptions,12
+scheat_dde_d1,hold_slack_ns,0.012902
+scheat_dde_d1,max_delays_ns,5.8
+scheat_dde_d1,period_ns,0.8333
+scheat_dde_d1,power_mw,323.431
+scheat_dde_d1,setup_slack_ns,0.025463
+scheat_dde_d1,synth_cells,27434
+scheat_dde_d1,throughput_share,1
+scheat_dde_d1,throughput_share_w32,1.00038
+scheat_dde_d1,timed_endpoints,39714
+scheat_dde_d1,wire_length_um,683648
