@@ -60,6 +60,11 @@ C0 ECO on B0, run 4 (``c0_eco``)               dde_lane     final (C0)    +12.8 
 C0 ECO on B0, run 4                            dde_front    final (C0)    +8.1       0          \+12.9  0          0        not kept, 70.6 x 227.3
 41, C0 ECO on B0                               scheat_dde   final (C0)    +18.8      0          \+13.5  0          0        not kept, 387.1 x 253.3
 42, release build a38c406 (``release_1.2``)    scheat_dde   final         +94.6      0          \+14.1  0          0        6,238, 387.1 x 253.3
+D0 spares on C0 (``d0_d1``)                    dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,043, 138.2 x 91.3
+D0 spares on C0                                dde_front    final (D0)    +8.1       0          \+12.9  0          0        5,004, 70.6 x 227.3
+43, D0 spares on C0                            scheat_dde   final (D0)    +18.8      0          \+13.5  0          0        6,299, 387.1 x 253.3
+44, D1 change in metal alone on D0             scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
+45, release build c4c5e2a (``release_1.3``)    scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -79,7 +84,7 @@ Run 42, the clean build of release 1.2 (``release_1.2.rst``), repeats them
 in A0 and B0 and repeats run 41's C0 layouts at every level. The B0 row is at 869.6 ps,
 in the stage's own timing; the lane and the top needed no B0 change. The
 C0 rows are at 833.3 ps, in the C0 stage's own timing on its own
-extraction, hold the worse of SS and FF. Runs 1 to 5 of the top used
+extraction, hold the worse of SS and FF, and so are the D0 and D1 rows. Runs 1 to 5 of the top used
 partition views from the partition runs of their time.
 
 Records
@@ -105,4 +110,8 @@ record                      decided
 ``c0_eco.rst``              the C0 timing ECO's runs, C0 sign-off, own checks and counts
 ``release_1.2.rst``         release 1.2: make signoff with the release bars from a clean
                             checkout, all three revisions
+``d0_d1.rst``               D0's spare-cell islands, the D1 change in metal alone, their
+                            sign-off runs
+``release_1.3.rst``         release 1.3: D0 and D1 signed off with the release bars from a
+                            clean checkout, A0 to C0 equal to release 1.2
 =========================== ==========================================================

@@ -71,6 +71,21 @@ check                                bad input                                  
                                      changed in its first hex digit
                                      a list of the same build without the C0 lane's   fails: ``C0 dde_lane GDS`` missing from the
                                      GDS                                              earlier list
+D0 and D1 in the checks above        flat timing of D0 and D1 before their sign-off   fails: the missing files are named, D0's for D1's
+                                     runs existed                                     partitions
+                                     D1's views before they were built; D0's lane SS  fails: ``scheat_dde_fast.lib`` missing; the lane's
+                                     view copied as its FF view                       arcs out of corner order
+                                     the D1 hand-off with no D0 folder beside it      fails: no partition views for D1's top
+                                     D0's layout sums with one file missing           fails: the file is missing
+                                     ``clock_checks.py --revision d1 --provoke``      fails on each of the three planted faults, planted
+                                                                                      in D0's lane
+``scripts/spare_cells.py``           the C0 lane's DEF with one island of spares at   fails: a standard cell 134.5 um from the island,
+                                     its south-west corner                            21,912 cells over 30 um
+                                     an island without its tie cell, and a spare      fails: island 07 has no tie cell, and
+                                     named ``spare_x1_inv``                           ``spare_x1_inv`` breaks the naming rule
+``scripts/metal_eco.py``             the C0 and D0 lane DEFs, whose cells differ      fails: the cells differ between the two DEFs
+``flow/d1.mk`` (D1 synthesis)        ``make d1-synth RTL_DEFINES=``, which keeps the  stops: D1's netlist equals A0's, the define did
+                                     define from synthesis                            not reach synthesis
 ``flow/lib/run_sdc.tcl``             a writer that appends ``source``, a variable     stops: 3 commands are not plain SDC, no file
                                      and an ``if`` to the written file                written
                                      the lane's shift SDC with a delay on a port      stops: the timer warned while reading it

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4451380 (tag ``release-1.0``), carrying both
+Release 1.0 is commit 4451380, carrying both
 revisions: A0 at 0.9091 ns (1.10 GHz) and B0 at 0.8696 ns (1.15 GHz). This
 record holds the two runs made from that commit: ``make signoff`` from a
 clean checkout, and ``make release``, which runs every configuration whole

@@ -25,6 +25,10 @@ CONFIGS = [
     ("dde_lane_c0", "C0", "{build}/c0/dde_lane/signoff"),
     ("dde_front_c0", "C0", "{build}/c0/dde_front/signoff"),
     ("scheat_dde_c0", "C0", "{build}/c0/scheat_dde/signoff"),
+    ("dde_lane_d0", "D0", "{build}/d0/dde_lane/signoff"),
+    ("dde_front_d0", "D0", "{build}/d0/dde_front/signoff"),
+    ("scheat_dde_d0", "D0", "{build}/d0/scheat_dde/signoff"),
+    ("scheat_dde_d1", "D1", "{build}/d1/scheat_dde/signoff"),
 ]
 
 
@@ -68,7 +72,7 @@ def main():
     parser.add_argument("--build", default="build", help="the build folder of make signoff and make release")
     parser.add_argument("--commit", required=True, help="the commit that the runs were made from")
     parser.add_argument("--out", help="write the table here as well as to stdout")
-    parser.add_argument("--revisions", default="A0,B0,C0", help="comma-separated, of A0, B0, C0")
+    parser.add_argument("--revisions", default="A0,B0,C0", help="comma-separated, of A0, B0, C0, D0, D1")
     parser.add_argument("--release-bars", action="store_true",
                         help="make signoff's runs applied the release bars; there is no make release")
     args = parser.parse_args()
