@@ -85,6 +85,17 @@ top drop, rails                 PASS: top 1.24% / 1.42%, rails 2.43% /  PASS: th
 
 So ``make signoff`` ended with exit 2, on the D0 lane's utilization alone.
 
+Hand-off
+--------
+
+``make handoff`` on the same build (06:05 to 06:15) wrote every revision's
+views, D1's top beside D0's partitions, and read every SDC back on the
+hand-off views alone: A0 to D0 36 sessions each and D1 12, every slack
+0.00 ps from the flow's constraints (``hand-off SDC check A0`` to ``D1:
+PASS``), and every level's Liberty views in corner
+order (FF/SS 0.52 to 0.65; D1's partitions are D0's and are checked with
+D0).
+
 CI
 --
 
