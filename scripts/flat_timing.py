@@ -216,6 +216,20 @@ def parse_session(out, flat):
 
 # Inputs
 
+def finished_run(folder, name):
+    """A sign-off run writes report.json last and empties its folder first, so
+    its netlist and extraction are whole only where report.json names it."""
+    report = folder / "report.json"
+    try:
+        found = json.loads(report.read_text()).get("name")
+    except FileNotFoundError:
+        raise Fault(f"{report} is missing: the sign-off run of {name} has not finished")
+    except (OSError, ValueError, AttributeError) as error:
+        raise Fault(f"{report} cannot be read ({error})")
+    if found != name:
+        raise Fault(f"{report} is the report of {found}, not of {name}")
+
+
 def input_paths(arguments, levels):
     root = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
     netlists = {}
@@ -227,6 +241,7 @@ def input_paths(arguments, levels):
             for corner in CORNERS:
                 parasitics[(level, corner)] = build / level / "final" / f"{level}.spef"
         else:
+            finished_run(build / level / "signoff", level + REVISIONS[level_revision(level, arguments.revision)][0])
             netlists[level] = build / level / "signoff/layout/final.v"
             for corner in CORNERS:
                 parasitics[(level, corner)] = build / level / "signoff/parasitics" / f"{corner}.spef"

@@ -208,6 +208,15 @@ def main():
         lefs.append(copy)
         print(f"{macro['name']}: supply pins in {pieces} pieces of at most {arguments.piece_um} um")
 
+    report = signoff / "report.json"
+    try:
+        found = json.loads(report.read_text()).get("name")
+    except FileNotFoundError:
+        raise Fault(f"{report} is missing: the sign-off run has not finished")
+    except (OSError, ValueError, AttributeError) as error:
+        raise Fault(f"{report} cannot be read ({error})")
+    if found != f"{TOP}{suffix}":
+        raise Fault(f"{report} is the report of {found}, not of {TOP}{suffix}")
     resistance, volts = sign_off_ir_settings(signoff)
     if not (ROOT / arguments.def_file).is_file():
         raise Fault(f"{arguments.def_file} is missing")
