@@ -818,23 +818,33 @@ Spare cells
 
 A late fix must not cost new base masks, so from D0 on every level carries
 spare gates in its base layers. A fix then rewires them in metal alone, as D1
-does. Spares stand in islands of 15 cells, placed together where fill stood:
+does. Spares stand in islands of 15 cells, placed together where fill stood.
+The front end and the top take the strengths of the first column. The lane's
+C0 cells fill 49.8% of its core, against the 47% of the floorplan with the 3
+points that the floorplan check allows, which leaves about 18 um2: its islands
+hold the same kinds in the smallest ASAP7 footprint of each, 1.079 um2 an
+island against 1.502 um2.
 
-============= ================== =====
-cell          ASAP7 master (LVT) count
-============= ================== =====
-NAND2         ``NAND2x1``        2
-NOR2          ``NOR2x1``         2
-AND2          ``AND2x2``         2
-OR2           ``OR2x2``          1
-inverter      ``INVx1``          2
-AOI21         ``AOI21x1``        1
-OAI21         ``OAI21x1``        1
-mux           ``AO22x1``         1
-XOR2          ``XOR2x1``         1
-tie high      ``TIEHIx1``        1
-tie low       ``TIELOx1``        1
-============= ================== =====
+============= ================== ==================== =====
+cell          front end and top  lane                 count
+              (ASAP7 LVT)        (ASAP7 LVT)
+============= ================== ==================== =====
+NAND2         ``NAND2x1``        ``NAND2xp5``         2
+NOR2          ``NOR2x1``         ``NOR2xp33``         2
+AND2          ``AND2x2``         ``AND2x2``           2
+OR2           ``OR2x2``          ``OR2x2``            1
+inverter      ``INVx1``          ``INVx1``            2
+AOI21         ``AOI21x1``        ``AOI21xp5``         1
+OAI21         ``OAI21x1``        ``OAI21xp5``         1
+mux           ``AO22x1``         ``AO22x1``           1
+XOR2          ``XOR2x1``         ``XOR2xp5``          1
+tie high      ``TIEHIx1``        ``TIEHIx1``          1
+tie low       ``TIELOx1``        ``TIELOx1``          1
+============= ================== ==================== =====
+
+The lane's weaker NAND2, NOR2, AOI21, OAI21 and XOR2 suit a fix within the
+island's reach; a fix that drives a long wire from the lane's spares takes an
+AND2 or OR2, or two gates in parallel.
 
 ASAP7 has no mux cell, so the island's mux is its AO22 with one of the
 island's inverters on the select. Every input of an island is tied to its TIELO and
@@ -858,7 +868,7 @@ share at about 1% of the level's standard cells:
 =========== ====== ======= ===========
 level       pitch  islands share
 =========== ====== ======= ===========
-lane        28 um  18      1.1%
+lane        30 um  16      0.99%
 front end   33 um  21      1.05%
 top         40 um  46      1.8%
 =========== ====== ======= ===========

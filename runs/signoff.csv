@@ -195,20 +195,20 @@ dde_lane_d0,bench_values_per_cycle_w32,4.0015
 dde_lane_d0,bench_values_per_cycle_w64,4.0013
 dde_lane_d0,bench_values_per_cycle_w64_input,3.9022
 dde_lane_d0,bench_values_per_cycle_wide,4.0029
-dde_lane_d0,cell_area_um2,3996.35
+dde_lane_d0,cell_area_um2,3989.73
 dde_lane_d0,core_area_um2,12124.7
 dde_lane_d0,die_area_um2,12615.8
-dde_lane_d0,eco_changed_share,0.0103542
+dde_lane_d0,eco_changed_share,0.00920447
 dde_lane_d0,eco_moved_share,0
 dde_lane_d0,excepted_endpoints,0
 dde_lane_d0,exceptions,1
 dde_lane_d0,hold_slack_ns,0.012027
 dde_lane_d0,period_ns,0.8333
-dde_lane_d0,power_mw,62.0095
-dde_lane_d0,setup_slack_ns,0.017584
+dde_lane_d0,power_mw,62.0092
+dde_lane_d0,setup_slack_ns,0.017317
 dde_lane_d0,synth_cells,19883
 dde_lane_d0,timed_endpoints,26454
-dde_lane_d0,wire_length_um,178896
+dde_lane_d0,wire_length_um,178853
 scheat_dde,bench_cycles,12730
 scheat_dde,bench_input_bus_wide,5.2967
 scheat_dde,bench_lane_rate,1

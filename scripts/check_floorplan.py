@@ -145,10 +145,10 @@ def check_utilization(design, level, faults):
             cell_area += width * height
     share = cell_area / (core_area - macro_area)
     target = UTILIZATION.get(level)
-    print(f"utilization {share:.3f} (cells {cell_area:.0f} um2, core less macros {core_area - macro_area:.0f} um2)"
+    print(f"utilization {share:.4f} (cells {cell_area:.0f} um2, core less macros {core_area - macro_area:.0f} um2)"
           + (f", target {target:.2f}" if target else ""))
     if target and abs(share - target) > UTILIZATION_WINDOW:
-        faults.append(f"utilization {share:.3f} is off the target {target:.2f} by more than {UTILIZATION_WINDOW}")
+        faults.append(f"utilization {share:.4f} is off the target {target:.2f} by more than {UTILIZATION_WINDOW}")
 
 
 def check_keepouts(design, halo, faults):

@@ -96,12 +96,16 @@ while 1 {
 
 # One island: two-input gates, inverters, an AOI and an OAI, AO22 as the
 # mux (ASAP7 has no mux cell; an inverter on its select makes one), an XOR
-# and both ties. Every input hangs on the island's TIELO.
-set island_cells {
-  nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
-  and2_0 AND2x2 and2_1 AND2x2 or2_0 OR2x2 inv_0 INVx1 inv_1 INVx1
-  aoi21_0 AOI21x1 oai21_0 OAI21x1 mux_0 AO22x1 xor2_0 XOR2x1
-  tiehi TIEHIx1 tielo TIELOx1
+# and both ties. Every input hangs on the island's TIELO. A level whose
+# floorplan has no room for these strengths names its own in its spare
+# file, with the same kinds.
+if {![info exists island_cells]} {
+  set island_cells {
+    nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+    and2_0 AND2x2 and2_1 AND2x2 or2_0 OR2x2 inv_0 INVx1 inv_1 INVx1
+    aoi21_0 AOI21x1 oai21_0 OAI21x1 mux_0 AO22x1 xor2_0 XOR2x1
+    tiehi TIEHIx1 tielo TIELOx1
+  }
 }
 
 # Spares go where fill stood; every C0 cell keeps its place.
