@@ -65,6 +65,7 @@ D0 spares on C0                                dde_front    final (D0)    +8.1  
 43, D0 spares on C0                            scheat_dde   final (D0)    +18.8      0          \+13.5  0          0        6,299, 387.1 x 253.3
 44, D1 change in metal alone on D0             scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
 45, release build c4c5e2a (``release_1.3``)    scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
+D0 lane spares resized (``d0_lane_spares``)    dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,037, 138.2 x 91.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -114,4 +115,7 @@ record                      decided
                             sign-off runs
 ``release_1.3.rst``         release 1.3: D0 and D1 signed off with the release bars from a
                             clean checkout, A0 to C0 equal to release 1.2
+``d0_lane_spares.rst``      the D0 lane's spares in smaller footprints, within its utilization
+``release_1.3.1.rst``       release 1.3.1: D0 and D1 signed off again with the release bars
+                            from a clean checkout, with the D0 lane's new spares
 =========================== ==========================================================

@@ -10,6 +10,11 @@ below comes from the development build of this change's commit, with the
 stages of ``make d0`` and ``make d1`` and whole sign-off runs with
 ``--record``.
 
+The lane's islands below are release 1.3's. Release 1.3.1 gave the lane 16
+islands of smaller cells, to meet its utilization (run record *D0 lane
+spares within the floorplan's utilization*); the front end's and the
+tops' figures here stand.
+
 D0: the islands
 ---------------
 

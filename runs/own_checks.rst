@@ -90,6 +90,12 @@ D0 and D1 in the checks above        flat timing of D0 and D1 before their sign-
                                      and an ``if`` to the written file                written
                                      the lane's shift SDC with a delay on a port      stops: the timer warned while reading it
                                      that does not exist
+``scripts/flat_timing.py``           D0 on a build whose sign-off folders hold no     fails: ``report.json`` of ``scheat_dde_d0`` is
+                                     ``report.json``                                  missing, the run has not finished
+``scripts/top_ir.py``                D0 on an empty sign-off folder, then on one      fails: ``report.json`` missing; then fails as
+                                     holding a report of ``scheat_dde_c0``            the report of another configuration
+``scripts/check_floorplan.py``       release 1.3's D0 lane                            fails: utilization 0.5006 off the target 0.47
+                                                                                      by more than 0.03
 ==================================== ================================================ ==================================================
 
 The floorplan check also caught a real fault: run 34 moved the east lane
