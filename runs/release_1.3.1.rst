@@ -101,5 +101,10 @@ items).
 Hand-off
 --------
 
-See the section below, written when ``make handoff`` on the same build
-ended.
+``make handoff`` on the same build (08:48 to 09:09, exit 0) wrote every
+revision's views, D1's top beside D0's partitions, and read every SDC
+back on the hand-off views alone: 78 level, mode and corner sessions (18
+each for A0 to D0, 6 for D1), every setup and hold slack 0.00 ps from the
+flow's constraints (``hand-off SDC check A0`` to ``D1: PASS``), and every
+level's Liberty views in corner order (FF/SS 0.52 to 0.65; D1's
+partitions are D0's and are checked with D0).
