@@ -108,3 +108,14 @@ each for A0 to D0, 6 for D1), every setup and hold slack 0.00 ps from the
 flow's constraints (``hand-off SDC check A0`` to ``D1: PASS``), and every
 level's Liberty views in corner order (FF/SS 0.52 to 0.65; D1's
 partitions are D0's and are checked with D0).
+
+CI
+--
+
+CI passed at commit a6fac34, which differs from the release commit only in
+run records, the README and ``.ci/run``, in a fresh clone with an emptied
+environment (a bare ``PATH`` of the system's folders) and an empty
+``HOME``: 14 passed, 0 failed, 10.5 minutes. With that bare ``PATH``
+the machine's Python refused ``pip install`` (externally managed, PEP 668),
+and ``.ci/run`` at the release commit stopped there; it now takes pytest
+from apt in that case. CI was not run at b0fd151 itself.
