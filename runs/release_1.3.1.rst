@@ -117,5 +117,6 @@ run records, the README and ``.ci/run``, in a fresh clone with an emptied
 environment (a bare ``PATH`` of the system's folders) and an empty
 ``HOME``: 14 passed, 0 failed, 10.5 minutes. With that bare ``PATH``
 the machine's Python refused ``pip install`` (externally managed, PEP 668),
-and ``.ci/run`` at the release commit stopped there; it now takes pytest
-from apt in that case. CI was not run at b0fd151 itself.
+and ``.ci/run`` as it stood at the release commit stopped there (a run at
+commit 951deee, whose ``.ci/run`` is the release commit's); it now takes
+pytest from apt in that case. CI was not run at b0fd151 itself.
