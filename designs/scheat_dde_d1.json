@@ -1,37 +1,34 @@
 {
   "top": "scheat_dde",
   "files": [
-    "rtl/dde_pkg.sv",
-    "rtl/lane_ingress.sv",
-    "rtl/lane_unpack.sv",
-    "rtl/lane_accum.sv",
-    "rtl/lane_result.sv",
-    "rtl/lane_fixup.sv",
-    "rtl/rf_64x64.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/dde_lane.sv",
-    "rtl/front_fifo.sv",
-    "rtl/front_ingress.sv",
-    "rtl/front_prescan.sv",
-    "rtl/front_mover.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/dde_front.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/clock_gate.sv",
-    "rtl/dde_queue.sv",
-    "rtl/dde_scan.sv",
-    "rtl/dde_out_fifo.sv",
-    "rtl/dde_merge.sv",
-    "rtl/apb_bridge.sv",
-    "rtl/dde_regs.sv",
-    "rtl/dde_passthru.sv",
-    "rtl/scheat_dde.sv"
+    "build/d1/src/rtl/dde_pkg.sv",
+    "build/d1/src/rtl/lane_ingress.sv",
+    "build/d1/src/rtl/lane_unpack.sv",
+    "build/d1/src/rtl/lane_accum.sv",
+    "build/d1/src/rtl/lane_result.sv",
+    "build/d1/src/rtl/lane_fixup.sv",
+    "build/d1/src/rtl/rf_64x64.sv",
+    "build/d1/src/rtl/sram_64x256.sv",
+    "build/d1/src/rtl/dde_lane.sv",
+    "build/d1/src/rtl/front_fifo.sv",
+    "build/d1/src/rtl/front_ingress.sv",
+    "build/d1/src/rtl/front_prescan.sv",
+    "build/d1/src/rtl/front_mover.sv",
+    "build/d1/src/rtl/sram_256x128.sv",
+    "build/d1/src/rtl/dde_front.sv",
+    "build/d1/src/rtl/reset_sync.sv",
+    "build/d1/src/rtl/sync_2ff.sv",
+    "build/d1/src/rtl/clock_gate.sv",
+    "build/d1/src/rtl/dde_queue.sv",
+    "build/d1/src/rtl/dde_scan.sv",
+    "build/d1/src/rtl/dde_out_fifo.sv",
+    "build/d1/src/rtl/dde_merge.sv",
+    "build/d1/src/rtl/apb_bridge.sv",
+    "build/d1/src/rtl/dde_regs.sv",
+    "build/d1/src/rtl/dde_passthru.sv",
+    "build/d1/src/rtl/scheat_dde.sv"
   ],
   "inc": [],
-  "defines": [
-    "DDE_REV_D1"
-  ],
   "clocks": [
     {
       "port": "core_clk",
@@ -59,12 +56,9 @@
   "bench": {
     "top": "scheat_dde_tb",
     "files": [
-      "tb/scheat_dde_tb.sv"
+      "build/d1/src/tb/scheat_dde_tb.sv"
     ],
     "inc": [],
-    "defines": [
-      "DDE_REV_D1"
-    ],
     "data": [
       "tests/cases"
     ],

@@ -368,12 +368,13 @@ views              ``build/handoff/d0/LEVEL/``        ``build/handoff/d1/scheat_
                                                       partitions D0's
 ``func`` SDC       ``LEVEL_func_c0_CORNER.sdc``       ``scheat_dde_func_c0_CORNER.sdc``
                    (833.3 ps)                         (833.3 ps)
-RTL                as A0 to C0                        the same files with the define
-                                                      ``DDE_REV_D1``
+RTL                as A0 to C0                        A0's with ``eco/d1_rtl.patch``
+                                                      (``make d1-src``)
 ================== ================================== ==================================
 
-A chip that carries D1 must be verified with ``DDE_REV_D1`` set, because
-its PAGE_COUNT and ID differ from every earlier revision's.
+A chip that carries D1 must be verified on D1's RTL and bench (``make
+d1-src`` writes them to ``build/d1/src``), because its PAGE_COUNT and ID
+differ from every earlier revision's.
 
 Open items
 ----------

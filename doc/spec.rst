@@ -308,9 +308,12 @@ beat left.
 
 From D1 on the page event is registered at the first of those registers only
 when the error event is low, so PAGE_COUNT counts good pages, and ID reads
-0x0DDE0002 (*Interface*, section "Registers"). The RTL builds D1 with the define
-``DDE_REV_D1``, which ``designs/scheat_dde_d1.json`` names. Without it the RTL
-is the A0 to D0 design, and every level's netlist is the same as before.
+0x0DDE0002 (*Interface*, section "Registers"). The RTL in ``rtl/`` stays the
+frozen A0 to D0 design. D1's RTL is that design with ``eco/d1_rtl.patch``
+applied, and its testbench is ``tb/`` with ``eco/d1_tests.patch``. ``make``
+applies both to a copy under ``build/d1/src`` (``make d1-src``), from which
+D1 is synthesized and verified, so every earlier level's netlist is built from
+files that D1 never touches.
 
 Pass-through
 ~~~~~~~~~~~~

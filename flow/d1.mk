@@ -8,17 +8,37 @@ D1_VIEWS_scheat_dde := $(foreach p,$(PARTITIONS),$(D1)/$(p)/views/$(p).lef $(D1)
 d1_layout = START_BUILD=$(D0) $(let BUILD,$(D1),$(call layout,$(1),$(2),$(3)))
 d1_timer = $(let BUILD,$(D1),$(call timer,$(1),$(2),$(3)))
 
-.PHONY: d1 d1-synth d1-scheat_dde d1-views-scheat_dde signoff-d1-scheat_dde d1-sdc-scheat_dde handoff-d1-scheat_dde handoff-d1
+.PHONY: d1 d1-src d1-synth d1-scheat_dde d1-views-scheat_dde signoff-d1-scheat_dde d1-sdc-scheat_dde handoff-d1-scheat_dde handoff-d1
+
+# D1's sources: a copy of rtl/ and tb/ with the change's patches applied.
+# A patch that needs an offset or fuzz is stale and stops the build.
+D1_SRC := $(D1)/src
+D1_PATCHES := eco/d1_rtl.patch eco/d1_tests.patch
+D1_TB := $(sort $(shell find tb -type f))
+
+$(D1_SRC)/patched.sum: FORCE
+	$(call checksum,$(RTL) $(D1_TB) $(D1_PATCHES))
+
+$(D1_SRC)/patched.done: $(D1_SRC)/patched.sum
+	rm -rf $(D1_SRC)/rtl $(D1_SRC)/tb
+	mkdir -p $(D1_SRC)
+	cp -r rtl tb $(D1_SRC)/
+	for patch in $(D1_PATCHES); do \
+	  patch -p1 -d $(D1_SRC) --fuzz=0 --no-backup-if-mismatch --batch < $$patch > $(D1_SRC)/$$(basename $$patch .patch).log 2>&1 || \
+	    { cat $(D1_SRC)/$$(basename $$patch .patch).log; echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	  ! grep -E "offset|fuzz" $(D1_SRC)/$$(basename $$patch .patch).log || { echo "$$patch is stale: it applies only with an offset"; exit 1; }; \
+	done
+	sha256sum $(D1_SRC)/rtl/*.sv $$(find $(D1_SRC)/tb -type f | sort) > $@
+
+d1-src: $(D1_SRC)/patched.done
 
 # The D1 RTL synthesized again, for the equivalence check of the change
 $(D1)/scheat_dde/synth.sum: FORCE
-	$(call checksum,$(RTL) $(SDC_scheat_dde) tools/synthesis.tcl)
+	$(call checksum,$(RTL) $(D1_PATCHES) $(SDC_scheat_dde) tools/synthesis.tcl)
 
-# The define reaches synthesis through the environment of this recipe alone.
-$(D1)/scheat_dde/synth.done: export RTL_DEFINES = DDE_REV_D1
-$(D1)/scheat_dde/synth.done: $(D1)/scheat_dde/synth.sum $(BUILD)/scheat_dde/synth.done
-	$(call synthesize,scheat_dde,$(D1)/scheat_dde/synth,constraints/scheat_dde_func.sdc,rtl,rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
-	! cmp -s $(D1)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "D1's netlist equals A0's: the define did not reach synthesis"; exit 1; }
+$(D1)/scheat_dde/synth.done: $(D1)/scheat_dde/synth.sum $(D1_SRC)/patched.done $(BUILD)/scheat_dde/synth.done
+	$(call synthesize,scheat_dde,$(D1)/scheat_dde/synth,constraints/scheat_dde_func.sdc,$(D1_SRC)/rtl,$(D1_SRC)/rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
+	! cmp -s $(D1)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "D1's netlist equals A0's: the patch did not reach synthesis"; exit 1; }
 	sha256sum $(D1)/scheat_dde/synth/netlist.v > $@
 
 d1-synth: $(D1)/scheat_dde/synth.done

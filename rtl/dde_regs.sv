@@ -22,12 +22,7 @@ module dde_regs (
   input  logic [2:0]  error_seen
 );
 
-  // D1 counts good pages alone, and says so in its ID
-`ifdef DDE_REV_D1
-  localparam logic [31:0] BLOCK_ID = 32'h0dde_0002;
-`else
   localparam logic [31:0] BLOCK_ID = 32'h0dde_0001;
-`endif
 
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CTRL = 3'd1;

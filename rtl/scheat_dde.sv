@@ -397,12 +397,7 @@ module scheat_dde
       count_error_q <= 1'b0;
       count_values_q <= 4'd0;
     end else begin
-      // from D1 on a page that ends in error counts as an error alone
-`ifdef DDE_REV_D1
-      count_page_q <= count_page && !count_error;
-`else
       count_page_q <= count_page;
-`endif
       count_error_q <= count_error;
       count_values_q <= count_values;
     end

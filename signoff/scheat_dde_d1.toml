@@ -29,15 +29,15 @@ sdc = ["constraints/scheat_dde_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["$build/d1/src/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["$build/d1/src/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["$build/d1/src/tb/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

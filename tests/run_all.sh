@@ -1,7 +1,8 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
-# coverage and mutants, the D1 bench, the lane's flow through placement with its
-# equivalence check, and the early sign-off checks of every level.
+# coverage and mutants, the D1 bench on its patched copy of tb/, the lane's
+# flow through placement with its equivalence check, and the early sign-off
+# checks of every level.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,6 +41,7 @@ step unit_top bash tests/unit/run_top.sh
 step xcheck bash tests/run_xcheck.sh
 step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench -j 8
+step d1_src make d1-src
 step bench_d1 verdict build/ci/bench_d1.signoff signoff/scheat_dde_d1.toml \
   --only lock,design,bench --out build/ci/signoff_bench_d1 -j 8
 step flow_lane make ci-flow

@@ -27,11 +27,7 @@ module xcheck_tb;
   localparam logic [11:0] ADDR_PAGE_COUNT = 12'h010;
   localparam logic [11:0] ADDR_VALUE_COUNT = 12'h014;
   localparam logic [11:0] ADDR_MISSING = 12'h020;
-`ifdef DDE_REV_D1
-  localparam logic [31:0] ID_VALUE = 32'h0DDE0002;
-`else
   localparam logic [31:0] ID_VALUE = 32'h0DDE0001;
-`endif
 
   logic         core_clk = 1'b0;
   logic         apb_clk = 1'b0;
