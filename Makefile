@@ -241,7 +241,7 @@ signoff: $(if $(RELEASE_BARS),release-start) $(foreach r,$(REVISIONS),$(SIGNOFF_
 # Final layouts of every revision against the last release's list: a
 # revision that the list holds must be equal byte for byte, and the others
 # are listed as new
-LAYOUT_SUMS_EARLIER := runs/layout_sums_1.2.txt
+LAYOUT_SUMS_EARLIER := runs/layout_sums_1.3.1.txt
 .PHONY: layout-sums
 layout-sums: $(foreach l,$(LEVELS),$(foreach tree,$(BUILD) $(BUILD)/b0 $(BUILD)/c0 $(BUILD)/d0,$(tree)/$(l)/final.done)) $(BUILD)/d1/scheat_dde/final.done
 	mkdir -p $(RELEASE)
