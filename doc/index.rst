@@ -11,3 +11,4 @@ Scheat-DDE is a four-lane Parquet DELTA_BINARY_PACKED decoder in ASAP7.
    partitions
    integration
    design_review
+   releases
