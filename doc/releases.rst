@@ -20,7 +20,7 @@ release commit    what it changed
                   kind, 16 islands, so that the lane meets its utilization;
                   the front end's D0 layout and the DEFs of D0's and D1's
                   tops as 1.3's
-1.4     (pending) D1 as patches in ``eco/`` applied to a copy, a short
+1.4     73b8daa   D1 as patches in ``eco/`` applied to a copy, a short
                   README, the cause of D0's moved lane margins
 ======= ========= ============================================================
 
@@ -395,9 +395,16 @@ FF in func, +555.4 and +12.6 ps in shift.
 Release 1.4
 -----------
 
-Release 1.4 is being prepared. Its commit is to be named at the release run,
-and its release run, figures and layout sums will be recorded here when that
-run is made. It carries three changes.
+Release 1.4 is commit 73b8daa, the current release, and changes no layout.
+A fresh clone of it with an empty ``build/`` built every revision to GDS,
+and every final DEF, GDS and netlist equals release 1.3.1's (39 of 39,
+``runs/layout_sums_1.4.txt``). ``make signoff RELEASE_BARS=1
+REVISIONS="d1"`` then gave ``SIGNOFF PASS`` under the release bars for the
+D1 top (31 checks passed, +25.5 / +12.9 ps, 1.95%) and the D0 lane and
+front end that it reads (30 each, figures as at 1.3.1), and ``make
+checks-d1`` passed. CI passed at 73b8daa itself (15 passed). The run record
+is *Release 1.4* (``runs/release_1.4.rst``). The release carries three
+changes.
 
 D1's RTL and testbench changes are now the patches ``eco/d1_rtl.patch`` and
 ``eco/d1_tests.patch``, which ``make d1-src`` applies to a copy of ``rtl/``

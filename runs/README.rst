@@ -66,6 +66,8 @@ D0 spares on C0                                dde_front    final (D0)    +8.1  
 44, D1 change in metal alone on D0             scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
 45, release build c4c5e2a (``release_1.3``)    scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
 D0 lane spares resized (``d0_lane_spares``)    dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,037, 138.2 x 91.3
+1.3's D0 lane rebuilt (``d0_margins``)         dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,043, 138.2 x 91.3
+46, release build 73b8daa (``release_1.4``)    scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -118,6 +120,8 @@ record                      decided
 ``d0_lane_spares.rst``      the D0 lane's spares in smaller footprints, within its utilization
 ``release_1.3.1.rst``       release 1.3.1: D0 and D1 signed off again with the release bars
                             from a clean checkout, with the D0 lane's new spares
+``release_1.4.rst``         release 1.4: D1 as patches on a copy, signed off again with the
+                            release bars from a clean checkout, every layout equal to 1.3.1
 ``d0_margins.rst``          the D0 lane's port margin and drop between 1.3 and 1.3.1: a
                             new reference register and the drop solver's rail nodes
 ``d0_spare_timing.rst``     the nets that the lane's spare stages rerouted and their slack

@@ -85,7 +85,12 @@ D0 and D1 in the checks above        flat timing of D0 and D1 before their sign-
                                      named ``spare_x1_inv``                           ``spare_x1_inv`` breaks the naming rule
 ``scripts/metal_eco.py``             the C0 and D0 lane DEFs, whose cells differ      fails: the cells differ between the two DEFs
 ``flow/d1.mk`` (D1 synthesis)        ``make d1-synth RTL_DEFINES=``, which keeps the  stops: D1's netlist equals A0's, the define did
-                                     define from synthesis                            not reach synthesis
+                                     define from synthesis (release 1.3, when D1 was  not reach synthesis
+                                     a define)
+``flow/d1.mk`` (D1 sources)          ``eco/d1_rtl.patch`` with its hunk moved by 7    stops: the patch is stale, it applies only with
+                                     lines                                            an offset
+                                     ``eco/d1_rtl.patch`` with one context line       stops: the patch does not apply to ``rtl/`` and
+                                     changed                                          ``tb/``
 ``flow/lib/run_sdc.tcl``             a writer that appends ``source``, a variable     stops: 3 commands are not plain SDC, no file
                                      and an ``if`` to the written file                written
                                      the lane's shift SDC with a delay on a port      stops: the timer warned while reading it

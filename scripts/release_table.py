@@ -73,16 +73,24 @@ def main():
     parser.add_argument("--commit", required=True, help="the commit that the runs were made from")
     parser.add_argument("--out", help="write the table here as well as to stdout")
     parser.add_argument("--revisions", default="A0,B0,C0", help="comma-separated, of A0, B0, C0, D0, D1")
+    parser.add_argument("--configs", help="comma-separated configurations, in place of --revisions, for example "
+                                          "D1's top with the D0 partitions that it reads")
     parser.add_argument("--release-bars", action="store_true",
                         help="make signoff's runs applied the release bars; there is no make release")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     revisions = args.revisions.split(",")
+    chosen = args.configs.split(",") if args.configs else None
+    if chosen:
+        unknown = sorted(set(chosen) - {name for name, _, _ in CONFIGS})
+        if unknown:
+            print(f"FAIL: unknown configurations {', '.join(unknown)}")
+            return 1
 
     plain_rows, release_rows = [], []
     try:
         for name, revision, folder in CONFIGS:
-            if revision not in revisions:
+            if (name not in chosen) if chosen else (revision not in revisions):
                 continue
             plain = read(pathlib.Path(folder.format(build=build)))
             passed, failing = counts(plain)
