@@ -372,3 +372,4 @@ include flow/b0.mk
 include flow/c0.mk
 include flow/d0.mk
 include flow/d1.mk
+include flow/rate2.mk

@@ -46,6 +46,26 @@ record *Floorplan sizes from the first synthesis*, section "Lane rate"), so
 every goal below is a share of that figure. Where a statement holds only for a
 rate of 2, it is given as what a rate of 2 would do.
 
+The rate-2 derivative is the same RTL at ``LANE_RATE`` 2 on a new outline, for
+the 8 values a cycle that the input bus carries up to width 31. ``LANE_RATE``
+comes from the define ``DDE_LANE_RATE``, whose default is 1, and only the
+derivative's design files set it, so every revision from A0 to D1 builds from
+the same files as released. Its levels are these:
+
+======================== ========== ===================== ================= ===================
+level                    placed     configuration         synthesized       built from
+======================== ========== ===================== ================= ===================
+top ``scheat_dde``       once       ``scheat_dde_rate2``  not yet           a new netlist and
+                                                                            floorplan
+front end ``dde_front``  once       ``dde_front_rate2``   24,479 (as A0)    D0's layout
+lane ``dde_lane``        four times ``dde_lane_rate2``    22,094 each       a new netlist and
+                                                                            floorplan
+======================== ========== ===================== ================= ===================
+
+The lane's count is from its first synthesis at a rate of 2 (``make
+rate2-synth-dde_lane``, every register kept, 7,407 um2 with its macros). Its
+die is 152.928 x 91.26 um, the rate-1 lane's height and 14.688 um wider.
+
 Pages and blocks
 ----------------
 

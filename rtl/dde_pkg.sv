@@ -1,8 +1,13 @@
 // Scheat-DDE shared sizes
 package dde_pkg;
 
-  // lane unpack rate, values per cycle (1 or 2)
+  // lane unpack rate, values per cycle (1 or 2); the rate-2 derivative's
+  // design files define DDE_LANE_RATE
+`ifdef DDE_LANE_RATE
+  localparam int LANE_RATE = `DDE_LANE_RATE;
+`else
   localparam int LANE_RATE = 1;
+`endif
 
   // lane storage
   localparam int LANE_WORDS = 64;

@@ -68,6 +68,9 @@ D0 spares on C0                                dde_front    final (D0)    +8.1  
 D0 lane spares resized (``d0_lane_spares``)    dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,037, 138.2 x 91.3
 1.3's D0 lane rebuilt (``d0_margins``)         dde_lane     final (D0)    +12.8      0          \+12.8  0          0        4,043, 138.2 x 91.3
 46, release build 73b8daa (``release_1.4``)    scheat_dde   final (D1)    +18.5      0          \+13.5  0          0        6,299, 387.1 x 253.3
+rate-2 lane, first channels (``rate2_lane``)   dde_lane     global route  +53.6 (pl) 0          \+19.0  8          \-       4,225, 152.9 x 91.3
+rate-2 lane, channels 26 / 36 um               dde_lane     global route  +72.7 (pl) 0          \+18.8  1          \-       4,225, 152.9 x 91.3
+rate-2 lane, M3 adjustment 0.15                dde_lane     final         +58.0      0          \+12.6  0          0        4,388, 152.9 x 91.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -122,6 +125,8 @@ record                      decided
                             from a clean checkout, with the D0 lane's new spares
 ``release_1.4.rst``         release 1.4: D1 as patches on a copy, signed off again with the
                             release bars from a clean checkout, every layout equal to 1.3.1
+``rate2_lane.rst``          the rate-2 derivative's lane: the define, first synthesis, placed
+                            paths, the two global routes that overflowed, the layout
 ``d0_margins.rst``          the D0 lane's port margin and drop between 1.3 and 1.3.1: a
                             new reference register and the drop solver's rail nodes
 ``d0_spare_timing.rst``     the nets that the lane's spare stages rerouted and their slack

@@ -8,7 +8,7 @@ read_constraints constraints/${level}_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source flow/lib/dont_use.tcl
-source flow/$level/clock.tcl
+source $config/clock.tcl
 
 # The tree builder would put the macros on a tree of their own, clocked
 # apart from the registers that talk to them. They leave the clock net for

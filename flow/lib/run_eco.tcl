@@ -11,7 +11,7 @@ set eco_hold_margin 0
 # and the buffer that halves its wire
 set eco_kept_slew 256.0
 set eco_kept_buffer BUFx8_ASAP7_75t_R
-source flow/$level/eco.tcl
+source $config/eco.tcl
 if {[info exists ::env(ECO_SDC)]} { set eco_sdc $::env(ECO_SDC) }
 
 read_db $build/route.odb

@@ -9,7 +9,7 @@ link_design $level
 read_constraints constraints/${level}_func.sdc
 source $platform/setRC.tcl
 
-source flow/$level/floorplan.tcl
+source $config/floorplan.tcl
 
 insert_taps $macro_halo
 if {[llength $partitions]} { top_grid } else { partition_grid }

@@ -11,7 +11,9 @@ set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set partitions {}
 set macro_masters {}
-source flow/$level/setup.tcl
+set config flow/$level
+if {[info exists ::env(LEVEL_CONFIG)]} { set config $::env(LEVEL_CONFIG) }
+source $config/setup.tcl
 
 # Liberty of the corner
 set process [dict get {slow SS fast FF typical TT} $corner]

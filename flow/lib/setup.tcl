@@ -2,6 +2,11 @@
 
 set level $::env(LEVEL)
 set build $::env(BUILD)/$level
+
+# A derivative keeps the module's name and takes its level files from a
+# folder of its own (LEVEL_CONFIG), such as flow/dde_lane_rate2.
+set config flow/$level
+if {[info exists ::env(LEVEL_CONFIG)]} { set config $::env(LEVEL_CONFIG) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner slow
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
@@ -22,7 +27,7 @@ set dense_strap_macros {}
 set dense_strap_width 0.12
 set core_strap_offset 0.3
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-source flow/$level/setup.tcl
+source $config/setup.tcl
 
 # the stock global-route adjustment unless the level sets its own
 if {![info exists layer_adjustments]} { set layer_adjustments [list $min_layer-$max_layer 0.25] }
