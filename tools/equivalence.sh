@@ -22,8 +22,12 @@ for macro in fakeram_256x128 fakeram7_64x256 fakeregfile_64x64; do libs+=("$plat
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 
+# a derivative's defines (RTL_DEFINES), such as DDE_LANE_RATE=2
+define_flags=()
+for define in ${RTL_DEFINES:-}; do define_flags+=(-D "$define"); done
+
 # scan outputs are tied low in the RTL and driven by the chains in the netlist
-$pin gatesyn ref --top "$level" "${lib_flags[@]}" --remove-port scan_out \
+$pin gatesyn ref --top "$level" "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
   --findings "$out/inputs/findings.txt" -o "$out/inputs/reference.v" \
   -y "$root/rtl" "$root/rtl/dde_pkg.sv" "$root/rtl/$level.sv" > "$out/ref.log" 2>&1
 python3 tools/remove_ports.py "$netlist" scan_out > "$out/inputs/candidate.v"

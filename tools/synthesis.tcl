@@ -47,7 +47,7 @@ set_layout_estimate -figures {derate 0.05}
 
 # one module a file, so the rest of the level is found by name
 set options [list -top $top -library_dir $rtl]
-# a revision's defines (RTL_DEFINES), such as DDE_REV_D1
+# a derivative's defines (RTL_DEFINES), such as DDE_LANE_RATE=2
 if {[info exists env(RTL_DEFINES)]} {
   foreach define $env(RTL_DEFINES) { lappend options -define $define }
 }
