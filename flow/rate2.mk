@@ -1,75 +1,95 @@
 # The rate-2 derivative: the same RTL at a lane rate of 2, on a new outline
 
-# Its tree holds the lane at rate 2. The lane keeps its module name and
-# takes its level files from flow/dde_lane_rate2. Its constraints are A0's
-# (0.9091 ns, the same partition budgets).
+# The lane keeps its module name and takes its level files from
+# flow/dde_lane_rate2. Its constraints are A0's (0.9091 ns, the same
+# partition budgets). It is laid out to GDS in the base tree, and the spare
+# stage of D0 then puts its islands in, into the derivative's own tree.
 R2 := $(BUILD)/rate2
+R2B := $(R2)/base
 R2_DEFINES := DDE_LANE_RATE=2
-r2_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
+r2_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2B),$(call layout,$(1),$(2),$(3)))
+r2_spare_layout = LEVEL_CONFIG=flow/$(1)_rate2 START_BUILD=$(R2B) SPARE_SDC=constraints/$(1)_func.sdc $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
 R2_LANE_FILES := flow/dde_lane_rate2/setup.tcl
 
-.PHONY: rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
+.PHONY: rate2 ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
 
-$(R2)/dde_lane/synth.sum: FORCE
+$(R2B)/dde_lane/synth.sum: FORCE
 	$(call checksum,$(RTL) $(SDC_dde_lane) tools/synthesis.tcl)
 
 # The define reaches synthesis through the environment of this recipe alone.
-$(R2)/dde_lane/synth.done: export RTL_DEFINES = $(R2_DEFINES)
-$(R2)/dde_lane/synth.done: $(R2)/dde_lane/synth.sum
-	$(call synthesize,dde_lane,$(R2)/dde_lane/synth,constraints/dde_lane_func.sdc,rtl,rtl/dde_pkg.sv,)
-	! cmp -s $(R2)/dde_lane/synth/netlist.v $(BUILD)/dde_lane/synth/netlist.v || { echo "the rate-2 lane's netlist equals the rate-1 lane's: the define did not reach synthesis"; exit 1; }
-	sha256sum $(R2)/dde_lane/synth/netlist.v > $@
+$(R2B)/dde_lane/synth.done: export RTL_DEFINES = $(R2_DEFINES)
+$(R2B)/dde_lane/synth.done: $(R2B)/dde_lane/synth.sum
+	$(call synthesize,dde_lane,$(R2B)/dde_lane/synth,constraints/dde_lane_func.sdc,rtl,rtl/dde_pkg.sv,)
+	! cmp -s $(R2B)/dde_lane/synth/netlist.v $(BUILD)/dde_lane/synth/netlist.v || { echo "the rate-2 lane's netlist equals the rate-1 lane's: the define did not reach synthesis"; exit 1; }
+	sha256sum $(R2B)/dde_lane/synth/netlist.v > $@
 
-$(R2)/dde_lane/floorplan.sum: $(R2)/dde_lane/synth.done FORCE
-	$(call checksum,$(R2)/dde_lane/synth/netlist.v $(SDC_dde_lane) $(FLOORPLAN_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/floorplan.tcl)
+$(R2B)/dde_lane/floorplan.sum: $(R2B)/dde_lane/synth.done FORCE
+	$(call checksum,$(R2B)/dde_lane/synth/netlist.v $(SDC_dde_lane) $(FLOORPLAN_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/floorplan.tcl)
 
-$(R2)/dde_lane/floorplan.done: $(R2)/dde_lane/floorplan.sum
-	$(call r2_layout,dde_lane,flow/lib/run_floorplan.tcl,$(R2)/dde_lane/floorplan.log)
-	sha256sum $(R2)/dde_lane/floorplan.odb > $@
+$(R2B)/dde_lane/floorplan.done: $(R2B)/dde_lane/floorplan.sum
+	$(call r2_layout,dde_lane,flow/lib/run_floorplan.tcl,$(R2B)/dde_lane/floorplan.log)
+	sha256sum $(R2B)/dde_lane/floorplan.odb > $@
 
-$(R2)/dde_lane/global_place.sum: $(R2)/dde_lane/floorplan.done FORCE
-	$(call checksum,$(R2)/dde_lane/floorplan.odb $(GLOBAL_PLACE_LIB) $(R2_LANE_FILES))
+$(R2B)/dde_lane/global_place.sum: $(R2B)/dde_lane/floorplan.done FORCE
+	$(call checksum,$(R2B)/dde_lane/floorplan.odb $(GLOBAL_PLACE_LIB) $(R2_LANE_FILES))
 
-$(R2)/dde_lane/global_place.done: $(R2)/dde_lane/global_place.sum
-	$(call r2_layout,dde_lane,flow/lib/run_global_place.tcl,$(R2)/dde_lane/global_place.log)
-	sha256sum $(R2)/dde_lane/global_place.odb > $@
+$(R2B)/dde_lane/global_place.done: $(R2B)/dde_lane/global_place.sum
+	$(call r2_layout,dde_lane,flow/lib/run_global_place.tcl,$(R2B)/dde_lane/global_place.log)
+	sha256sum $(R2B)/dde_lane/global_place.odb > $@
 
-$(R2)/dde_lane/place.sum: $(R2)/dde_lane/global_place.done FORCE
-	$(call checksum,$(R2)/dde_lane/global_place.odb $(PLACE_LIB) $(R2_LANE_FILES))
+$(R2B)/dde_lane/place.sum: $(R2B)/dde_lane/global_place.done FORCE
+	$(call checksum,$(R2B)/dde_lane/global_place.odb $(PLACE_LIB) $(R2_LANE_FILES))
 
-$(R2)/dde_lane/place.done: $(R2)/dde_lane/place.sum
-	$(call r2_layout,dde_lane,flow/lib/run_place.tcl,$(R2)/dde_lane/place.log)
-	sha256sum $(R2)/dde_lane/place.odb > $@
+$(R2B)/dde_lane/place.done: $(R2B)/dde_lane/place.sum
+	$(call r2_layout,dde_lane,flow/lib/run_place.tcl,$(R2B)/dde_lane/place.log)
+	sha256sum $(R2B)/dde_lane/place.odb > $@
 
-rate2-synth-dde_lane: $(R2)/dde_lane/synth.done
-rate2-place-dde_lane: $(R2)/dde_lane/place.done
+rate2-synth-dde_lane: $(R2B)/dde_lane/synth.done
+rate2-place-dde_lane: $(R2B)/dde_lane/place.done
 
-$(R2)/dde_lane/clock.sum: $(R2)/dde_lane/place.done FORCE
-	$(call checksum,$(R2)/dde_lane/place.odb $(SDC_dde_lane) $(CLOCK_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/clock.tcl)
+$(R2B)/dde_lane/clock.sum: $(R2B)/dde_lane/place.done FORCE
+	$(call checksum,$(R2B)/dde_lane/place.odb $(SDC_dde_lane) $(CLOCK_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/clock.tcl)
 
-$(R2)/dde_lane/clock.done: $(R2)/dde_lane/clock.sum
-	$(call r2_layout,dde_lane,flow/lib/run_clock.tcl,$(R2)/dde_lane/clock.log)
-	sha256sum $(R2)/dde_lane/clock.odb > $@
+$(R2B)/dde_lane/clock.done: $(R2B)/dde_lane/clock.sum
+	$(call r2_layout,dde_lane,flow/lib/run_clock.tcl,$(R2B)/dde_lane/clock.log)
+	sha256sum $(R2B)/dde_lane/clock.odb > $@
 
-$(R2)/dde_lane/route.sum: $(R2)/dde_lane/clock.done FORCE
-	$(call checksum,$(R2)/dde_lane/clock.odb $(SDC_dde_lane) $(ROUTE_LIB) $(R2_LANE_FILES))
+$(R2B)/dde_lane/route.sum: $(R2B)/dde_lane/clock.done FORCE
+	$(call checksum,$(R2B)/dde_lane/clock.odb $(SDC_dde_lane) $(ROUTE_LIB) $(R2_LANE_FILES))
 
-$(R2)/dde_lane/route.done: $(R2)/dde_lane/route.sum
-	$(call r2_layout,dde_lane,flow/lib/run_route.tcl,$(R2)/dde_lane/route.log)
-	sha256sum $(R2)/dde_lane/route.odb > $@
+$(R2B)/dde_lane/route.done: $(R2B)/dde_lane/route.sum
+	$(call r2_layout,dde_lane,flow/lib/run_route.tcl,$(R2B)/dde_lane/route.log)
+	sha256sum $(R2B)/dde_lane/route.odb > $@
 
-$(R2)/dde_lane/eco.sum: $(R2)/dde_lane/route.done FORCE
-	$(call checksum,$(R2)/dde_lane/route.odb $(SDC_dde_lane) $(ECO_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/eco.tcl)
+$(R2B)/dde_lane/eco.sum: $(R2B)/dde_lane/route.done FORCE
+	$(call checksum,$(R2B)/dde_lane/route.odb $(SDC_dde_lane) $(ECO_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/eco.tcl)
+
+$(R2B)/dde_lane/eco.done: $(R2B)/dde_lane/eco.sum
+	$(call r2_layout,dde_lane,flow/lib/run_eco.tcl,$(R2B)/dde_lane/eco.log)
+	sha256sum $(R2B)/dde_lane/eco.odb > $@
+
+$(R2B)/dde_lane/final.sum: $(R2B)/dde_lane/eco.done FORCE
+	$(call checksum,$(R2B)/dde_lane/eco.odb $(SDC_dde_lane) $(FINAL_LIB) $(R2_LANE_FILES))
+
+$(R2B)/dde_lane/final.done: $(R2B)/dde_lane/final.sum
+	$(call r2_layout,dde_lane,flow/lib/run_final.tcl,$(R2B)/dde_lane/final.log)
+	$(PYTHON) scripts/stream_gds.py $(R2B)/dde_lane/final/dde_lane.def $(R2B)/dde_lane/final/dde_lane.gds --top dde_lane \
+	  > $(R2B)/dde_lane/final/stream.log 2>&1 || { tail -20 $(R2B)/dde_lane/final/stream.log; exit 1; }
+	sha256sum $(R2B)/dde_lane/final/dde_lane.def $(R2B)/dde_lane/final/dde_lane.gds > $@
+
+# Spare islands on the base layout, then the final database again
+$(R2)/dde_lane/eco.sum: $(R2B)/dde_lane/final.done FORCE
+	$(call checksum,$(R2B)/dde_lane/final/dde_lane.odb $(R2B)/dde_lane/final/dde_lane.spef $(SDC_dde_lane) $(D0_LIB) $(R2_LANE_FILES) flow/dde_lane_rate2/spares.tcl)
 
 $(R2)/dde_lane/eco.done: $(R2)/dde_lane/eco.sum
-	$(call r2_layout,dde_lane,flow/lib/run_eco.tcl,$(R2)/dde_lane/eco.log)
+	$(call r2_spare_layout,dde_lane,flow/lib/run_d0.tcl,$(R2)/dde_lane/eco.log)
 	sha256sum $(R2)/dde_lane/eco.odb > $@
 
 $(R2)/dde_lane/final.sum: $(R2)/dde_lane/eco.done FORCE
 	$(call checksum,$(R2)/dde_lane/eco.odb $(SDC_dde_lane) $(FINAL_LIB) $(R2_LANE_FILES))
 
 $(R2)/dde_lane/final.done: $(R2)/dde_lane/final.sum
-	$(call r2_layout,dde_lane,flow/lib/run_final.tcl,$(R2)/dde_lane/final.log)
+	$(call r2_spare_layout,dde_lane,flow/lib/run_final.tcl,$(R2)/dde_lane/final.log)
 	$(PYTHON) scripts/stream_gds.py $(R2)/dde_lane/final/dde_lane.def $(R2)/dde_lane/final/dde_lane.gds --top dde_lane \
 	  > $(R2)/dde_lane/final/stream.log 2>&1 || { tail -20 $(R2)/dde_lane/final/stream.log; exit 1; }
 	sha256sum $(R2)/dde_lane/final/dde_lane.def $(R2)/dde_lane/final/dde_lane.gds > $@
@@ -80,10 +100,19 @@ $(R2)/dde_lane/views.sum: $(R2)/dde_lane/final.done FORCE
 
 $(R2)/dde_lane/views/dde_lane.lef $(R2)/dde_lane/views/dde_lane_slow.lib $(R2)/dde_lane/views/dde_lane_fast.lib $(R2)/dde_lane/views/dde_lane_typical.lib &: $(R2)/dde_lane/views.sum
 	mkdir -p $(R2)/dde_lane/views
-	CORNER=slow $(call r2_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/slow.log)
-	CORNER=fast $(call r2_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/fast.log)
-	CORNER=typical $(call r2_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/typical.log)
+	CORNER=slow $(call r2_spare_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/slow.log)
+	CORNER=fast $(call r2_spare_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/fast.log)
+	CORNER=typical $(call r2_spare_layout,dde_lane,flow/lib/run_views.tcl,$(R2)/dde_lane/views/typical.log)
 
 rate2-dde_lane: $(R2)/dde_lane/final.done
+rate2-base-dde_lane: $(R2B)/dde_lane/final.done
 rate2-views-dde_lane: $(R2)/dde_lane/views/dde_lane.lef
 rate2-views: rate2-views-dde_lane
+rate2: rate2-views
+
+# CI: the rate-2 lane through placement, its floorplan and scan targets,
+# then the placed netlist against the RTL at a rate of 2
+ci-flow-rate2: export RTL_DEFINES = $(R2_DEFINES)
+ci-flow-rate2: $(R2B)/dde_lane/place.done
+	$(PYTHON) scripts/check_floorplan.py dde_lane $(R2B)/dde_lane/place.def
+	$(call equivalence,dde_lane,$(R2B)/dde_lane/place.v,$(R2B)/dde_lane/equivalence)

@@ -71,6 +71,7 @@ D0 lane spares resized (``d0_lane_spares``)    dde_lane     final (D0)    +12.8 
 rate-2 lane, first channels (``rate2_lane``)   dde_lane     global route  +53.6 (pl) 0          \+19.0  8          \-       4,225, 152.9 x 91.3
 rate-2 lane, channels 26 / 36 um               dde_lane     global route  +72.7 (pl) 0          \+18.8  1          \-       4,225, 152.9 x 91.3
 rate-2 lane, M3 adjustment 0.15                dde_lane     final         +58.0      0          \+12.6  0          0        4,388, 152.9 x 91.3
+rate-2 lane with 17 islands (signed off)       dde_lane     final         +58.0      0          \+12.6  0          0        4,411, 152.9 x 91.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold

@@ -103,12 +103,60 @@ utilization, final         49.8%        46.8%
 routing violations         0            0
 ========================== ============ ============
 
-The rate-2 lane's utilization is 46.8% before its spares, against the
-specification's 47% with the spares included. The spare islands of the
-specification's section *Spare cells* are not yet in the layout.
+Spares
+------
+
+The rate-2 lane gets its islands from D0's spare stage (``flow/lib/run_d0.tcl``),
+run on the base layout (``build/rate2/base``) into the derivative's tree,
+with the lane's 0.9091 ns SDC. The stage now takes a derivative's plan
+(``flow/dde_lane_rate2/spares.tcl``: 30 um squares, the standard kinds and
+strengths) and its SDC; the development build made again with it gave all
+39 layouts of A0 to D1 equal to release 1.4's. Its log labels the two
+timings C0 and D0, which here mean before and after the spares.
+
+============================== ==========================================
+spares                         ``scripts/spare_cells.py``
+============================== ==========================================
+islands                        17
+spares                         255 (0.96% of 26,629 standard cells)
+farthest standard cell         23.5 um from an island (limit 30 um)
+utilization                    0.4700 (4,411 um2 in 9,385 um2), target 0.47
+timing, flow's own             +58.0 ps setup at SS, +12.6 ps hold at FF,
+                               as before the spares
+floorplan and scan targets     PASS (``scripts/check_floorplan.py``: 2
+                               chains of 3,149 and 3,150 flops)
+============================== ==========================================
+
+Sign-off
+--------
+
+A whole run of ``dde_lane_rate2`` on the layout before the spares failed
+only ``record`` (no row in ``runs/signoff.csv`` yet): 28 checks passed,
+setup +65.3 ps, hold +12.6 ps, 61.5 mW on the rate-2 workload, drop
+0.66% (4.62 mV at the result SRAM B's clock buffer, at the top row's east
+end). The locked testbench ran unchanged at a rate of 2 and printed 7.9795
+values a cycle on the workload (goal 7.9), 7.7917 on width-32 pages (goal
+7.68) and 5.2391 at widths 33 to 64 against the input bus's 5.2967
+(98.9%); mutants 28 of 30 and 19 of 20 were caught.
+
+The whole run on the final layout with the spares, with ``--record``, gave
+``SIGNOFF PASS dde_lane_rate2: 28 passed`` (frozen, antenna, rebuilt,
+levels, faults and record not applicable): setup +65.3 ps at SS, hold
++12.6 ps at FF, 61.5 mW, drop 0.66% (VSS, 4.62 mV, the same clock buffer),
+the bench's figures and the mutants as above. It was not run with the
+release bars. ``runs/signoff.csv`` holds its rows.
+
+CI runs the rate-2 lane's bench and mutants (``--only
+lock,design,bench,mutants``), its flow through placement with the
+floorplan check and the equivalence proof against the RTL at a rate of 2
+(``make ci-flow-rate2``), and its early check on the placed DEF. The proof
+fails, as it must, against the rate-1 RTL (NOT-EQUIVALENT, 417 registers
+without a partner).
 
 Not done yet
 ------------
 
-Spares, the lane's whole sign-off run on its final layout, the top and
-the front end's sign-off on the rate-2 workload.
+The top at rate 2 (netlist, floorplan for the wider lanes, grid and bump
+plan from the rate-2 power), the front end's sign-off on the rate-2
+workload, flat timing and the other own checks (``make checks-rate2``),
+the hand-off views, and release 2.0.

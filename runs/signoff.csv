@@ -209,6 +209,31 @@ dde_lane_d0,setup_slack_ns,0.017317
 dde_lane_d0,synth_cells,19883
 dde_lane_d0,timed_endpoints,26454
 dde_lane_d0,wire_length_um,178853
+dde_lane_rate2,bench_cycles,6614
+dde_lane_rate2,bench_input_bus_wide,5.2967
+dde_lane_rate2,bench_lane_rate,2
+dde_lane_rate2,bench_values_per_cycle,7.9795
+dde_lane_rate2,bench_values_per_cycle_headers_w28,7.9112
+dde_lane_rate2,bench_values_per_cycle_headers_w29,7.9112
+dde_lane_rate2,bench_values_per_cycle_headers_w30,7.9112
+dde_lane_rate2,bench_values_per_cycle_headers_w31,7.9112
+dde_lane_rate2,bench_values_per_cycle_headers_w32,7.9112
+dde_lane_rate2,bench_values_per_cycle_w32,7.7917
+dde_lane_rate2,bench_values_per_cycle_w64,4.0416
+dde_lane_rate2,bench_values_per_cycle_w64_input,3.9022
+dde_lane_rate2,bench_values_per_cycle_wide,5.2391
+dde_lane_rate2,cell_area_um2,4358.69
+dde_lane_rate2,core_area_um2,13433.4
+dde_lane_rate2,die_area_um2,13956.2
+dde_lane_rate2,excepted_endpoints,0
+dde_lane_rate2,exceptions,1
+dde_lane_rate2,hold_slack_ns,0.012564
+dde_lane_rate2,period_ns,0.9091
+dde_lane_rate2,power_mw,61.5121
+dde_lane_rate2,setup_slack_ns,0.065269
+dde_lane_rate2,synth_cells,22088
+dde_lane_rate2,timed_endpoints,28046
+dde_lane_rate2,wire_length_um,202263
 scheat_dde,bench_cycles,12730
 scheat_dde,bench_input_bus_wide,5.2967
 scheat_dde,bench_lane_rate,1

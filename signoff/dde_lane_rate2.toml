@@ -6,8 +6,9 @@ design = "designs/dde_lane_rate2.json"
 [vars]
 build = "build"
 
+# The synthesized netlist is the base layout's; the final layout holds the spares.
 [files]
-synth = "$build/rate2/dde_lane/synth/netlist.v"
+synth = "$build/rate2/base/dde_lane/synth/netlist.v"
 def = "$build/rate2/dde_lane/final/dde_lane.def"
 gds = "$build/rate2/dde_lane/final/dde_lane.gds"
 

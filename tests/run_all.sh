@@ -1,8 +1,9 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
 # coverage and mutants, the D1 bench on its patched copy of tb/, the lane's
-# flow through placement with its equivalence check, and the early sign-off
-# checks of every level.
+# flow through placement with its equivalence check, the same at a lane rate
+# of 2 with the bench and mutants there, and the early sign-off checks of
+# every level.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -47,6 +48,11 @@ step bench_d1 verdict build/ci/bench_d1.signoff signoff/scheat_dde_d1.toml \
 step flow_lane make ci-flow
 step early_lane verdict build/ci/early_lane.signoff signoff/dde_lane.toml \
   --early build/dde_lane/place.def --out build/ci/early_lane -j 8
+step bench_rate2 verdict build/ci/bench_rate2.signoff signoff/dde_lane_rate2.toml \
+  --only lock,design,bench,mutants --out build/ci/signoff_bench_rate2 -j 8
+step flow_lane_rate2 make ci-flow-rate2
+step early_lane_rate2 verdict build/ci/early_lane_rate2.signoff signoff/dde_lane_rate2.toml \
+  --early build/rate2/base/dde_lane/place.def --out build/ci/early_lane_rate2 -j 8
 step synth_front make synth-dde_front
 step early_front verdict build/ci/early_front.signoff signoff/dde_front.toml \
   --early build/dde_front/synth/netlist.v --out build/ci/early_front -j 8

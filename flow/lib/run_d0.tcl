@@ -1,9 +1,11 @@
 # D0: spare-cell islands on C0's routed database
 set corners {slow fast}
 source flow/lib/setup.tcl
-source flow/$level/spares_d0.tcl
+# A derivative's folder names its plan spares.tcl, and its SDC comes with it.
+if {[file exists $config/spares_d0.tcl]} { source $config/spares_d0.tcl } else { source $config/spares.tcl }
 set start $::env(START_BUILD)/$level/final
 set sdc constraints/${level}_func_c0.sdc
+if {[info exists ::env(SPARE_SDC)]} { set sdc $::env(SPARE_SDC) }
 file mkdir $build
 
 read_db $start/$level.odb
