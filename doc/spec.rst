@@ -57,7 +57,8 @@ level                    placed     configuration         synthesized       buil
 ======================== ========== ===================== ================= ===================
 top ``scheat_dde``       once       ``scheat_dde_rate2``  not yet           a new netlist and
                                                                             floorplan
-front end ``dde_front``  once       ``dde_front_rate2``   24,479 (as A0)    D0's layout
+front end ``dde_front``  once       ``dde_front_rate2``   24,479 (as A0)    D0's layout, signed
+                                                                            off again
 lane ``dde_lane``        four times ``dde_lane_rate2``    22,094 each       a new netlist and
                                                                             floorplan
 ======================== ========== ===================== ================= ===================

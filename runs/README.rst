@@ -128,6 +128,7 @@ record                      decided
                             release bars from a clean checkout, every layout equal to 1.3.1
 ``rate2_lane.rst``          the rate-2 derivative's lane: the define, first synthesis, placed
                             paths, the two global routes that overflowed, the layout
+``rate2_front.rst``         the front end's D0 layout signed off again on the rate-2 workload
 ``d0_margins.rst``          the D0 lane's port margin and drop between 1.3 and 1.3.1: a
                             new reference register and the drop solver's rail nodes
 ``d0_spare_timing.rst``     the nets that the lane's spare stages rerouted and their slack

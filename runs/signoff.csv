@@ -105,6 +105,31 @@ dde_front_d0,setup_slack_ns,0.012838
 dde_front_d0,synth_cells,25265
 dde_front_d0,timed_endpoints,28190
 dde_front_d0,wire_length_um,273816
+dde_front_rate2,bench_cycles,6614
+dde_front_rate2,bench_input_bus_wide,5.2967
+dde_front_rate2,bench_lane_rate,2
+dde_front_rate2,bench_values_per_cycle,7.9795
+dde_front_rate2,bench_values_per_cycle_headers_w28,7.9112
+dde_front_rate2,bench_values_per_cycle_headers_w29,7.9112
+dde_front_rate2,bench_values_per_cycle_headers_w30,7.9112
+dde_front_rate2,bench_values_per_cycle_headers_w31,7.9112
+dde_front_rate2,bench_values_per_cycle_headers_w32,7.9112
+dde_front_rate2,bench_values_per_cycle_w32,7.7917
+dde_front_rate2,bench_values_per_cycle_w64,4.0416
+dde_front_rate2,bench_values_per_cycle_w64_input,3.9022
+dde_front_rate2,bench_values_per_cycle_wide,5.2391
+dde_front_rate2,cell_area_um2,4909.36
+dde_front_rate2,core_area_um2,15418.5
+dde_front_rate2,die_area_um2,16057.5
+dde_front_rate2,excepted_endpoints,0
+dde_front_rate2,exceptions,1
+dde_front_rate2,hold_slack_ns,0.012624
+dde_front_rate2,period_ns,0.9091
+dde_front_rate2,power_mw,48.5789
+dde_front_rate2,setup_slack_ns,0.088638
+dde_front_rate2,synth_cells,25265
+dde_front_rate2,timed_endpoints,28190
+dde_front_rate2,wire_length_um,273816
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
