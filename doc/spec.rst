@@ -55,7 +55,7 @@ the same files as released. Its levels are these:
 ======================== ========== ===================== ================= ===================
 level                    placed     configuration         synthesized       built from
 ======================== ========== ===================== ================= ===================
-top ``scheat_dde``       once       ``scheat_dde_rate2``  not yet           a new netlist and
+top ``scheat_dde``       once       ``scheat_dde_rate2``  35,972            a new netlist and
                                                                             floorplan
 front end ``dde_front``  once       ``dde_front_rate2``   24,479 (as A0)    D0's layout, signed
                                                                             off again
@@ -63,9 +63,12 @@ lane ``dde_lane``        four times ``dde_lane_rate2``    22,094 each       a ne
                                                                             floorplan
 ======================== ========== ===================== ================= ===================
 
-The lane's count is from its first synthesis at a rate of 2 (``make
-rate2-synth-dde_lane``, every register kept, 7,407 um2 with its macros). Its
-die is 152.928 x 91.26 um, the rate-1 lane's height and 14.688 um wider.
+The lane's and the top's counts are from their first synthesis at a rate of
+2 (``make rate2-synth-dde_lane`` and ``make rate2-synth-scheat_dde``, every
+register kept). The lane is 7,407 um2 with its macros, and its die is
+152.928 x 91.26 um, the rate-1 lane's height and 14.688 um wider. The top
+has 10,479 registers (8,387 at rate 1), mostly the output FIFO's four more
+entries, and is 6% over the 34,000 cells that its limits estimate.
 
 Pages and blocks
 ----------------

@@ -11,7 +11,7 @@ r2_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2B),$(call layout,$(1),$
 r2_spare_layout = LEVEL_CONFIG=flow/$(1)_rate2 START_BUILD=$(R2B) SPARE_SDC=constraints/$(1)_func.sdc $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
 R2_LANE_FILES := flow/dde_lane_rate2/setup.tcl
 
-.PHONY: rate2 ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
+.PHONY: rate2 rate2-synth-scheat_dde ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
 
 $(R2B)/dde_lane/synth.sum: FORCE
 	$(call checksum,$(RTL) $(SDC_dde_lane) tools/synthesis.tcl)
@@ -116,3 +116,15 @@ ci-flow-rate2: export RTL_DEFINES = $(R2_DEFINES)
 ci-flow-rate2: $(R2B)/dde_lane/place.done
 	$(PYTHON) scripts/check_floorplan.py dde_lane $(R2B)/dde_lane/place.def
 	$(call equivalence,dde_lane,$(R2B)/dde_lane/place.v,$(R2B)/dde_lane/equivalence)
+
+# The top at rate 2: its merge grants every 4 cycles
+$(R2B)/scheat_dde/synth.sum: FORCE
+	$(call checksum,$(RTL) $(SDC_scheat_dde) tools/synthesis.tcl)
+
+$(R2B)/scheat_dde/synth.done: export RTL_DEFINES = $(R2_DEFINES)
+$(R2B)/scheat_dde/synth.done: $(R2B)/scheat_dde/synth.sum
+	$(call synthesize,scheat_dde,$(R2B)/scheat_dde/synth,constraints/scheat_dde_func.sdc,rtl,rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
+	! cmp -s $(R2B)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "the rate-2 top's netlist equals the rate-1 top's: the define did not reach synthesis"; exit 1; }
+	sha256sum $(R2B)/scheat_dde/synth/netlist.v > $@
+
+rate2-synth-scheat_dde: $(R2B)/scheat_dde/synth.done
