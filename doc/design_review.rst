@@ -4,6 +4,7 @@ Design review
 Each row is a fault found in the design by working a concrete case through it,
 with the fix now in the specification and the test or run that must show it.
 Rows R1 to R12 come from the first reading and S1 to S4 from a second reading.
+Rows R13 to R16 come from the reading of the rate-2 derivative.
 Testbench runs are named by their ``+test`` argument. The testbench results are
 from the runs at commit 34e7fce, where all ten testbench runs pass in
 Verilator and in the simulator and the sign-off command's bench check passes. Layout results
@@ -182,3 +183,51 @@ name their run record.
        the page's last word.
      - ``+test=tiny``
      - pass
+   * - R13
+     - The derivative was to reuse the front end's D0 sign-off whole, whose
+       power and drop rest on the rate-1 workload. At a rate of 2 the input
+       and lane buses carry a word about twice as often, and D0's drop was
+       0.87% of the front end's 1%.
+     - high
+     - The D0 layout is signed off again as ``dde_front_rate2`` on the
+       rate-2 bench and workload, and its grid is reworked if the drop
+       passes 1%.
+     - the whole sign-off run of ``dde_front_rate2`` (run record *The front
+       end on the rate-2 workload*)
+     - pass, 0.83% on VSS against D0's 0.87%, 48.6 mW, so the grid stays
+       D0's
+   * - R14
+     - The derivative's power has no figure for chip integration: 380 to
+       420 mW a decoder against A0's 303 mW, 1.2 to 1.9 W more over the
+       chip's sixteen, and the plan counted the rise in the lanes alone.
+     - medium
+     - Each level's power is measured on the rate-2 workload, and the
+       specification and integration notes give the power per decoder and
+       for sixteen with the supply current, as estimates.
+     - the power of the three whole sign-off runs
+     - open: lane 61.5 mW and front end 48.6 mW measured, the top not yet
+       laid out
+   * - R15
+     - At a rate of 2 the output FIFO's 9 places are all in use at each
+       grant. A register added on a grant or drain wire with the depth left
+       at 9 slips every grant by a cycle, and 16 beats take 20 cycles, 6.4
+       values a cycle.
+     - medium
+     - The depth follows the grant loop, ``DRAIN_LATENCY`` + 10 - 8 /
+       ``LANE_RATE``, so a register in the loop deepens it.
+     - the workload at a rate of 2 on the final netlist, and an assertion
+       that the depth matches the loop
+     - open: the workload at a rate of 2 gives 7.9795 values a cycle in the
+       lane's sign-off bench on the RTL; the top's final netlist is not yet
+       built and the assertion is not yet written
+   * - R16
+     - Taken from the first input beat to the last output beat, two
+       width-32 pages would give 16,386 values in about 2,136 cycles, 7.67
+       against the 7.68 goal, because the pipeline's fill counts twice as
+       much at a rate of 2.
+     - medium
+     - No change: each rate is taken over the longer of the input span and
+       the output span, so the fill is not counted.
+     - the workload and width-32 runs at a rate of 2
+     - pass, 7.9795 and 7.7917 values a cycle in the ``dde_lane_rate2`` and
+       ``dde_front_rate2`` sign-off runs
