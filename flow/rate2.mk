@@ -11,7 +11,7 @@ r2_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2B),$(call layout,$(1),$
 r2_spare_layout = LEVEL_CONFIG=flow/$(1)_rate2 START_BUILD=$(R2B) SPARE_SDC=constraints/$(1)_func.sdc $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
 R2_LANE_FILES := flow/dde_lane_rate2/setup.tcl
 
-.PHONY: rate2 rate2-synth-scheat_dde ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
+.PHONY: rate2 rate2-synth-scheat_dde rate2-place-scheat_dde rate2-global-route-scheat_dde ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
 
 $(R2B)/dde_lane/synth.sum: FORCE
 	$(call checksum,$(RTL) $(SDC_dde_lane) tools/synthesis.tcl)
@@ -117,14 +117,56 @@ ci-flow-rate2: $(R2B)/dde_lane/place.done
 	$(PYTHON) scripts/check_floorplan.py dde_lane $(R2B)/dde_lane/place.def
 	$(call equivalence,dde_lane,$(R2B)/dde_lane/place.v,$(R2B)/dde_lane/equivalence)
 
-# The top at rate 2: its merge grants every 4 cycles
-$(R2B)/scheat_dde/synth.sum: FORCE
+# The top at rate 2: its merge grants every 4 cycles. It is laid out in the
+# derivative's tree, with the rate-2 lane and D0's front end beside it.
+r2_top_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
+R2_TOP_FILES := flow/scheat_dde_rate2/setup.tcl
+R2_VIEWS_scheat_dde := $(R2)/dde_lane/views/dde_lane.lef $(R2)/dde_lane/views/dde_lane_slow.lib $(R2)/dde_lane/views/dde_lane_fast.lib \
+  $(R2)/dde_front/views/dde_front.lef $(R2)/dde_front/views/dde_front_slow.lib $(R2)/dde_front/views/dde_front_fast.lib
+
+$(R2)/dde_front/views/dde_front.lef $(R2)/dde_front/views/dde_front_slow.lib $(R2)/dde_front/views/dde_front_fast.lib &: $(D0)/dde_front/views/dde_front.lef
+	mkdir -p $(R2)
+	ln -sfn ../d0/dde_front $(R2)/dde_front
+
+$(R2)/scheat_dde/synth.sum: FORCE
 	$(call checksum,$(RTL) $(SDC_scheat_dde) tools/synthesis.tcl)
 
-$(R2B)/scheat_dde/synth.done: export RTL_DEFINES = $(R2_DEFINES)
-$(R2B)/scheat_dde/synth.done: $(R2B)/scheat_dde/synth.sum
-	$(call synthesize,scheat_dde,$(R2B)/scheat_dde/synth,constraints/scheat_dde_func.sdc,rtl,rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
-	! cmp -s $(R2B)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "the rate-2 top's netlist equals the rate-1 top's: the define did not reach synthesis"; exit 1; }
-	sha256sum $(R2B)/scheat_dde/synth/netlist.v > $@
+$(R2)/scheat_dde/synth.done: export RTL_DEFINES = $(R2_DEFINES)
+$(R2)/scheat_dde/synth.done: $(R2)/scheat_dde/synth.sum
+	$(call synthesize,scheat_dde,$(R2)/scheat_dde/synth,constraints/scheat_dde_func.sdc,rtl,rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
+	! cmp -s $(R2)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "the rate-2 top's netlist equals the rate-1 top's: the define did not reach synthesis"; exit 1; }
+	sha256sum $(R2)/scheat_dde/synth/netlist.v > $@
 
-rate2-synth-scheat_dde: $(R2B)/scheat_dde/synth.done
+$(R2)/scheat_dde/floorplan.sum: $(R2)/scheat_dde/synth.done $(R2_VIEWS_scheat_dde) FORCE
+	$(call checksum,$(R2)/scheat_dde/synth/netlist.v $(SDC_scheat_dde) $(FLOORPLAN_LIB) $(R2_TOP_FILES) flow/scheat_dde_rate2/floorplan.tcl $(R2_VIEWS_scheat_dde))
+
+$(R2)/scheat_dde/floorplan.done: $(R2)/scheat_dde/floorplan.sum
+	$(call r2_top_layout,scheat_dde,flow/lib/run_floorplan.tcl,$(R2)/scheat_dde/floorplan.log)
+	sha256sum $(R2)/scheat_dde/floorplan.odb > $@
+
+$(R2)/scheat_dde/global_place.sum: $(R2)/scheat_dde/floorplan.done FORCE
+	$(call checksum,$(R2)/scheat_dde/floorplan.odb $(GLOBAL_PLACE_LIB) $(R2_TOP_FILES))
+
+$(R2)/scheat_dde/global_place.done: $(R2)/scheat_dde/global_place.sum
+	$(call r2_top_layout,scheat_dde,flow/lib/run_global_place.tcl,$(R2)/scheat_dde/global_place.log)
+	sha256sum $(R2)/scheat_dde/global_place.odb > $@
+
+$(R2)/scheat_dde/place.sum: $(R2)/scheat_dde/global_place.done FORCE
+	$(call checksum,$(R2)/scheat_dde/global_place.odb $(PLACE_LIB) $(R2_TOP_FILES))
+
+$(R2)/scheat_dde/place.done: $(R2)/scheat_dde/place.sum
+	$(call r2_top_layout,scheat_dde,flow/lib/run_place.tcl,$(R2)/scheat_dde/place.log)
+	sha256sum $(R2)/scheat_dde/place.odb > $@
+
+rate2-synth-scheat_dde: $(R2)/scheat_dde/synth.done
+rate2-place-scheat_dde: $(R2)/scheat_dde/place.done
+
+# the top's global route, for congestion and overflow
+$(R2)/scheat_dde/global_route.sum: $(R2)/scheat_dde/place.done FORCE
+	$(call checksum,$(R2)/scheat_dde/place.odb $(STEP_LIB) flow/lib/run_global_route.tcl $(R2_TOP_FILES))
+
+$(R2)/scheat_dde/global_route.done: $(R2)/scheat_dde/global_route.sum
+	$(call r2_top_layout,scheat_dde,flow/lib/run_global_route.tcl,$(R2)/scheat_dde/global_route.log)
+	sha256sum $(R2)/scheat_dde/global_route.odb > $@
+
+rate2-global-route-scheat_dde: $(R2)/scheat_dde/global_route.done

@@ -72,6 +72,7 @@ rate-2 lane, first channels (``rate2_lane``)   dde_lane     global route  +53.6 
 rate-2 lane, channels 26 / 36 um               dde_lane     global route  +72.7 (pl) 0          \+18.8  1          \-       4,225, 152.9 x 91.3
 rate-2 lane, M3 adjustment 0.15                dde_lane     final         +58.0      0          \+12.6  0          0        4,388, 152.9 x 91.3
 rate-2 lane with 17 islands (signed off)       dde_lane     final         +58.0      0          \+12.6  0          0        4,411, 152.9 x 91.3
+rate-2 top, first placement (``rate2_top``)    scheat_dde   global route  +60.7      0          \+18.6  3          not run  7,790, 418.0 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold
@@ -129,6 +130,8 @@ record                      decided
 ``rate2_lane.rst``          the rate-2 derivative's lane: the define, first synthesis, placed
                             paths, the two global routes that overflowed, the layout
 ``rate2_front.rst``         the front end's D0 layout signed off again on the rate-2 workload
+``rate2_top.rst``           the rate-2 top's first synthesis, floorplan, placement and global
+                            route
 ``d0_margins.rst``          the D0 lane's port margin and drop between 1.3 and 1.3.1: a
                             new reference register and the drop solver's rail nodes
 ``d0_spare_timing.rst``     the nets that the lane's spare stages rerouted and their slack
