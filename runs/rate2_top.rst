@@ -67,6 +67,15 @@ gcell edges, with its tightest area at (177.8, 99.2) to (180.1, 101.5) um
 rate-1 top's pin band and M2 reserve were set for. Usage is 24.7% on M2,
 34.2% on M4 and 16.8% on M7.
 
+A second run took two more rows out in front of the lanes' pins (a pin
+band of 2.16 um in place of 1.62 um). Its global route ended 2 tracks over
+(M2 and M4) in front of lane 3's pins, at (269.0, 103.7) um, and its
+placement missed the clock by 197.2 ps: the front end's page events
+(``u_front/pg_end`` to ``u_merge.u_pages.entry[3][15]``) crossed the spine
+through 16 buffers and an INVx8 on a 225 ps wire. The change was taken
+back, and the first placement rebuilt to the same figures. The page-event
+path's sensitivity to the placement is a weakness to watch.
+
 Not done yet
 ------------
 
