@@ -74,6 +74,7 @@ rate-2 lane, M3 adjustment 0.15                dde_lane     final         +58.0 
 rate-2 lane with 17 islands (signed off)       dde_lane     final         +58.0      0          \+12.6  0          0        4,411, 152.9 x 91.3
 rate-2 top, first placement (``rate2_top``)    scheat_dde   global route  +60.7      0          \+18.6  3          not run  7,790, 418.0 x 253.3
 rate-2 top, pin band 2.16 um (taken back)      scheat_dde   global route  -197.2     not kept   \+18.6  2          not run  not kept, 418.0 x 253.3
+rate-2 top, M2 reserve 0.20 (taken back)       scheat_dde   global route  +60.7      0          \+18.6  3          not run  7,790, 418.0 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold

@@ -76,6 +76,13 @@ through 16 buffers and an INVx8 on a 225 ps wire. The change was taken
 back, and the first placement rebuilt to the same figures. The page-event
 path's sensitivity to the placement is a weakness to watch.
 
+A third run kept the placement (global route settings alone, M2's reserve
+0.20 in place of 0.25): the placement was the same to the cell (+60.7 ps,
+49,468 cells), and the route still ended 3 M2 tracks over at the same
+spot (118%). The overflow is local to the cells in front of lane 1's pins,
+not a shortage of M2, so the reserve was put back; the next step is the
+cell density there.
+
 Not done yet
 ------------
 
