@@ -4,7 +4,7 @@
 # C0's final database and extraction, and its final and view steps are
 # A0's, as for B0 and C0.
 D0 := $(BUILD)/d0
-D0_LIB = $(STEP_LIB) flow/lib/run_d0.tcl
+D0_LIB = $(STEP_LIB) flow/lib/run_d0.tcl flow/lib/spares.tcl
 
 SDC_D0_dde_lane := constraints/dde_lane_func_c0.sdc constraints/dde_lane_budgets.sdc constraints/partition.sdc
 SDC_D0_dde_front := constraints/dde_front_func_c0.sdc constraints/dde_front_budgets.sdc constraints/partition.sdc

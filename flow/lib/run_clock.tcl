@@ -4,7 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 
 read_db $build/place.odb
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source flow/lib/dont_use.tcl
@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 
 # The SDC's budgets follow the tree once it is built.
 set ::clock_tree_built 1
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 estimate_parasitics -placement
 report_clock_skew
 insertion_delay $build/clock_latency.txt

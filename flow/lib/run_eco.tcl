@@ -4,7 +4,7 @@
 # through unchanged.
 set corners {slow fast}
 source flow/lib/setup.tcl
-set eco_sdc constraints/${level}_func.sdc
+set eco_sdc $func_sdc
 set eco_setup_margin 0
 set eco_hold_margin 0
 # the most slew that a kept net may read here against Liberty's 320 ps,

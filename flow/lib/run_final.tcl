@@ -18,7 +18,7 @@ write_verilog $build/final/$level.v
 # parasitics again for the SDC's loads
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$level.spef
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 read_spef $build/final/$level.spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/final_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/final_hold_paths.rpt

@@ -6,7 +6,7 @@ source flow/lib/scan.tcl
 
 read_verilog $build/synth/netlist.v
 link_design $level
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 
 source $config/floorplan.tcl

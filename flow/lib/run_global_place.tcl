@@ -3,7 +3,7 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 
 read_db $build/floorplan.odb
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source flow/lib/dont_use.tcl

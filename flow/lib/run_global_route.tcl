@@ -2,7 +2,7 @@
 source flow/lib/setup.tcl
 
 read_db $build/place.odb
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach {layers share} $layer_adjustments {

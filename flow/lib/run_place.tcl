@@ -9,7 +9,7 @@ read_db $build/global_place.odb
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source flow/lib/dont_use.tcl
@@ -45,10 +45,47 @@ foreach port $case_free_ports {
     }
   }
 }
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+# Spare islands laid out with the logic, for a level that asks: they take
+# their room before the tree's and hold repair's buffers fill the strips,
+# where islands added after routing were pushed up to 57 um away. They
+# stay where they are and out of every later repair.
+if {$spares_at_place} {
+  source $config/spares.tcl
+  source flow/lib/spares.tcl
+  set units [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![standard_cell $inst]} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  set standard [expr {[llength $centres] / 2}]
+  set islands [plan_islands $centres $spare_pitch $spare_plan_distance]
+  lassign [add_islands $block $units $islands $island_cells] spares tie_nets
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $spares {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  foreach net $tie_nets { $net setDoNotTouch 1 }
+  global_connect
+  check_placement -verbose
+  write_island_list $build/spares.tsv $spares $units
+  puts [format "spare share: %d of %d standard cells (%.2f%%)" [llength $spares] $standard [expr {100.0 * [llength $spares] / $standard}]]
+}
 
 estimate_parasitics -placement
 check_constrained

@@ -6,7 +6,7 @@ read_db $build/clock.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 estimate_parasitics -placement
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source flow/lib/dont_use.tcl
 
@@ -50,7 +50,7 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 # SDC, whose output loads would otherwise be timed wrongly.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 read_spef $build/route.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin

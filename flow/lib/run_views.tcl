@@ -10,7 +10,7 @@ set ::timing_model_view 1
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/${level}_$corner.spef
-read_constraints constraints/${level}_func.sdc
+read_constraints $func_sdc
 read_spef $build/views/${level}_$corner.spef
 
 file mkdir $build/views

@@ -26,6 +26,11 @@ set global_route_args {}
 set dense_strap_macros {}
 set dense_strap_width 0.12
 set core_strap_offset 0.3
+# the functional SDC of the layout steps; a revision's folder may name
+# another, such as C0's clock
+set func_sdc constraints/${level}_func.sdc
+# spare islands at placement rather than after routing
+set spares_at_place 0
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 source $config/setup.tcl
 
