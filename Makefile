@@ -16,7 +16,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 STEP_LIB := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 FLOORPLAN_LIB := $(STEP_LIB) flow/lib/run_floorplan.tcl flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl
 GLOBAL_PLACE_LIB := $(STEP_LIB) flow/lib/run_global_place.tcl flow/lib/scan.tcl flow/lib/dont_use.tcl
-PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl
+PLACE_LIB := $(STEP_LIB) flow/lib/run_place.tcl flow/lib/dont_use.tcl flow/lib/spares.tcl
 CLOCK_LIB := $(STEP_LIB) flow/lib/run_clock.tcl flow/lib/clock.tcl flow/lib/dont_use.tcl
 ROUTE_LIB := $(STEP_LIB) flow/lib/run_route.tcl flow/lib/dont_use.tcl
 ECO_LIB := $(STEP_LIB) flow/lib/run_eco.tcl flow/lib/dont_use.tcl
@@ -214,23 +214,26 @@ checks:
 # every revision are built all the same. A revision left out must give final
 # layouts equal byte for byte to the last release's (layout-sums), whose
 # sign-off runs then stand for it.
-REVISIONS ?= a0 b0 c0 d0 d1
-ALL_REVISIONS := a0 b0 c0 d0 d1
+REVISIONS ?= a0 b0 c0 d0 d1 e0
+ALL_REVISIONS := a0 b0 c0 d0 d1 e0
 SIGNOFF_a0 := signoff-scheat_dde
 SIGNOFF_b0 := signoff-b0-scheat_dde
 SIGNOFF_c0 := signoff-c0-scheat_dde
 SIGNOFF_d0 := signoff-d0-scheat_dde
 SIGNOFF_d1 := signoff-d1-scheat_dde
+SIGNOFF_e0 := signoff-e0-scheat_dde
 CHECKS_a0 := checks
 CHECKS_b0 := checks-b0
 CHECKS_c0 := checks-c0
 CHECKS_d0 := checks-d0
 CHECKS_d1 := checks-d1
+CHECKS_e0 := checks-e0
 CONFIGS_a0 := dde_lane dde_front scheat_dde
 CONFIGS_b0 := dde_lane_b0 dde_front_b0 scheat_dde_b0
 CONFIGS_c0 := dde_lane_c0 dde_front_c0 scheat_dde_c0
 CONFIGS_d0 := dde_lane_d0 dde_front_d0 scheat_dde_d0
 CONFIGS_d1 := dde_lane_d0 dde_front_d0 scheat_dde_d1
+CONFIGS_e0 := dde_lane_d0 dde_front_e0 scheat_dde_e0
 SKIPPED_REVISIONS := $(filter-out $(REVISIONS),$(ALL_REVISIONS))
 SIGNOFF_CHECKS := $(foreach r,$(REVISIONS),$(CHECKS_$(r)))
 signoff: $(if $(RELEASE_BARS),release-start) $(foreach r,$(REVISIONS),$(SIGNOFF_$(r))) $(if $(SKIPPED_REVISIONS),layout-sums)
@@ -241,9 +244,10 @@ signoff: $(if $(RELEASE_BARS),release-start) $(foreach r,$(REVISIONS),$(SIGNOFF_
 # Final layouts of every revision against the last release's list: a
 # revision that the list holds must be equal byte for byte, and the others
 # are listed as new
-LAYOUT_SUMS_EARLIER := runs/layout_sums_1.3.1.txt
+LAYOUT_SUMS_EARLIER := runs/layout_sums_1.4.txt
 .PHONY: layout-sums
-layout-sums: $(foreach l,$(LEVELS),$(foreach tree,$(BUILD) $(BUILD)/b0 $(BUILD)/c0 $(BUILD)/d0,$(tree)/$(l)/final.done)) $(BUILD)/d1/scheat_dde/final.done
+layout-sums: $(foreach l,$(LEVELS),$(foreach tree,$(BUILD) $(BUILD)/b0 $(BUILD)/c0 $(BUILD)/d0,$(tree)/$(l)/final.done)) $(BUILD)/d1/scheat_dde/final.done \
+  $(foreach l,dde_front scheat_dde,$(BUILD)/e0/$(l)/final.done)
 	mkdir -p $(RELEASE)
 	$(PYTHON) scripts/layout_sums.py --build $(BUILD) --label "this build" --out $(RELEASE)/layout_sums.txt \
 	  --compare $(LAYOUT_SUMS_EARLIER)
@@ -267,7 +271,7 @@ release:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	status=0; \
 	for name in $(RELEASE_CONFIGS); do \
-	  case $$name in *_b0|*_c0|*_d0|*_d1) vars="-D build=$(BUILD)";; *) vars="";; esac; \
+	  case $$name in *_b0|*_c0|*_d0|*_d1|*_e0) vars="-D build=$(BUILD)";; *) vars="";; esac; \
 	  signoff run signoff/$$name.toml $$vars --release --out $(RELEASE)/$$name -j $(SIGNOFF_JOBS) \
 	    > $(RELEASE)/$$name.log 2>&1; code=$$?; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(RELEASE)/$$name.log | tail -n 1); \
@@ -329,11 +333,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # Each SDC read back at every corner in a fresh timer session on the
 # hand-off views alone, against the flow's constraint files, every revision
 # together (the later revisions' own copies are in flow/b0.mk to
-# flow/d1.mk); and the Liberty views of every level and revision must be
+# flow/e0.mk); and the Liberty views of every level and revision must be
 # faster at FF than at TT, and at TT than at SS, arc by arc
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
-	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0) d0=$(HANDOFF_D0) d1=$(HANDOFF_D1)
-	$(PYTHON) scripts/check_views.py --build $(BUILD) --revisions A0,B0,C0,D0,D1 > $(HANDOFF)/views_check.txt; status=$$?; cat $(HANDOFF)/views_check.txt; exit $$status
+	$(PYTHON) scripts/check_handoff_sdc.py --cpus $(CPUS) a0=$(HANDOFF) b0=$(HANDOFF_B0) c0=$(HANDOFF_C0) d0=$(HANDOFF_D0) d1=$(HANDOFF_D1) e0=$(HANDOFF_E0)
+	$(PYTHON) scripts/check_views.py --build $(BUILD) --revisions A0,B0,C0,D0,D1,E0 > $(HANDOFF)/views_check.txt; status=$$?; cat $(HANDOFF)/views_check.txt; exit $$status
 
 synth-all: $(foreach l,$(LEVELS),synth-$(l))
 place-all: $(foreach l,$(LEVELS),place-$(l))
@@ -372,4 +376,5 @@ include flow/b0.mk
 include flow/c0.mk
 include flow/d0.mk
 include flow/d1.mk
+include flow/e0.mk
 include flow/rate2.mk

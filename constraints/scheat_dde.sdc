@@ -95,16 +95,25 @@ set_output_delay {*}$apb_outside -min 0 [concat $apb_out $apb_scan_out]
 # Reset assertion
 # Both resets are asserted asynchronously and released through reset_sync in
 # their own domain, so they have no capture edge. Each gets a zero delay on
-# its own clock, and the bound below replaces its budget. The core reset also
-# gates s_axis_tready and m_axis_tvalid at the ports, where the bound includes
-# those ports' output delay.
+# its own clock and a bound in place of a budget. Through the
+# synchronizers' asynchronous clear the core reset gates s_axis_tready and
+# m_axis_tvalid, and the APB reset apb_pready. On those paths the bound
+# includes the port's output delay. From E0 on it is one period of the pin's
+# clock, so the port falls, with its budget outside, by the next edge of its
+# clock after the pin falls, and the mode file sets it (reset_bounds). A0 to
+# D1 keep the 1.0 ns and 4.0 ns that they were laid out with. The timer
+# leaves the clear arc out unless sta_preset_clear_arcs_enabled is set, so
+# there only the synchronizers' recovery was timed. The flat timing check
+# sets it, as does the flow from E0 on.
+if {![info exists reset_bounds]} { set reset_bounds {1000 4000} }
+lassign $reset_bounds core_reset_bound apb_reset_bound
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_reset_bound -from [get_ports core_rst_n]
 # no removal check on an asynchronous assertion
 set_false_path -hold -from [get_ports core_rst_n]
 # the APB reset reaches only its own reset_sync and the APB side's gating
-set_max_delay -ignore_clock_latency 4000 -from [get_ports apb_rst_n]
+set_max_delay -ignore_clock_latency $apb_reset_bound -from [get_ports apb_rst_n]
 # no removal check on an asynchronous assertion
 set_false_path -hold -from [get_ports apb_rst_n]
 

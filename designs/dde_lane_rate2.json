@@ -1,15 +1,15 @@
 {
   "top": "dde_lane",
   "files": [
-    "rtl/dde_pkg.sv",
-    "rtl/lane_ingress.sv",
-    "rtl/lane_unpack.sv",
-    "rtl/lane_accum.sv",
-    "rtl/lane_result.sv",
-    "rtl/lane_fixup.sv",
-    "rtl/rf_64x64.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/dde_lane.sv"
+    "build/rate2/src/rtl/dde_pkg.sv",
+    "build/rate2/src/rtl/lane_ingress.sv",
+    "build/rate2/src/rtl/lane_unpack.sv",
+    "build/rate2/src/rtl/lane_accum.sv",
+    "build/rate2/src/rtl/lane_result.sv",
+    "build/rate2/src/rtl/lane_fixup.sv",
+    "build/rate2/src/rtl/rf_64x64.sv",
+    "build/rate2/src/rtl/sram_64x256.sv",
+    "build/rate2/src/rtl/dde_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,23 +27,23 @@
   "bench": {
     "top": "scheat_dde_tb",
     "files": [
-      "rtl/front_fifo.sv",
-      "rtl/front_ingress.sv",
-      "rtl/front_prescan.sv",
-      "rtl/front_mover.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/dde_front.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/clock_gate.sv",
-      "rtl/dde_queue.sv",
-      "rtl/dde_scan.sv",
-      "rtl/dde_out_fifo.sv",
-      "rtl/dde_merge.sv",
-      "rtl/apb_bridge.sv",
-      "rtl/dde_regs.sv",
-      "rtl/dde_passthru.sv",
-      "rtl/scheat_dde.sv",
+      "build/rate2/src/rtl/front_fifo.sv",
+      "build/rate2/src/rtl/front_ingress.sv",
+      "build/rate2/src/rtl/front_prescan.sv",
+      "build/rate2/src/rtl/front_mover.sv",
+      "build/rate2/src/rtl/sram_256x128.sv",
+      "build/rate2/src/rtl/dde_front.sv",
+      "build/rate2/src/rtl/reset_sync.sv",
+      "build/rate2/src/rtl/sync_2ff.sv",
+      "build/rate2/src/rtl/clock_gate.sv",
+      "build/rate2/src/rtl/dde_queue.sv",
+      "build/rate2/src/rtl/dde_scan.sv",
+      "build/rate2/src/rtl/dde_out_fifo.sv",
+      "build/rate2/src/rtl/dde_merge.sv",
+      "build/rate2/src/rtl/apb_bridge.sv",
+      "build/rate2/src/rtl/dde_regs.sv",
+      "build/rate2/src/rtl/dde_passthru.sv",
+      "build/rate2/src/rtl/scheat_dde.sv",
       "tb/scheat_dde_tb.sv"
     ],
     "inc": [],

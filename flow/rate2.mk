@@ -11,7 +11,21 @@ r2_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2B),$(call layout,$(1),$
 r2_spare_layout = LEVEL_CONFIG=flow/$(1)_rate2 START_BUILD=$(R2B) SPARE_SDC=constraints/$(1)_func.sdc $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
 R2_LANE_FILES := flow/dde_lane_rate2/setup.tcl
 
-.PHONY: rate2 rate2-synth-scheat_dde rate2-place-scheat_dde rate2-global-route-scheat_dde ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
+# The derivative's RTL: rtl/ with E0's prescan change and without D1's
+# register change, so it reads as A0 to D0 at its registers. The lane's
+# files are rtl/'s as they are.
+R2_SRC := $(R2)/src
+R2_PATCHES := eco/e0_rtl.patch
+
+$(R2_SRC)/patched.sum: FORCE
+	$(call checksum,$(RTL) $(D1_TB) $(R2_PATCHES))
+
+$(R2_SRC)/patched.done: $(R2_SRC)/patched.sum
+	$(call patched_copy,$(R2_SRC),$(R2_PATCHES))
+
+rate2-src: $(R2_SRC)/patched.done
+
+.PHONY: rate2 rate2-src rate2-synth-scheat_dde rate2-place-scheat_dde rate2-global-route-scheat_dde ci-flow-rate2 rate2-base-dde_lane rate2-synth-dde_lane rate2-place-dde_lane rate2-dde_lane rate2-views-dde_lane rate2-views
 
 $(R2B)/dde_lane/synth.sum: FORCE
 	$(call checksum,$(RTL) $(SDC_dde_lane) tools/synthesis.tcl)
@@ -118,27 +132,28 @@ ci-flow-rate2: $(R2B)/dde_lane/place.done
 	$(call equivalence,dde_lane,$(R2B)/dde_lane/place.v,$(R2B)/dde_lane/equivalence)
 
 # The top at rate 2: its merge grants every 4 cycles. It is laid out in the
-# derivative's tree, with the rate-2 lane and D0's front end beside it.
+# derivative's tree, with the rate-2 lane and E0's front end beside it.
 r2_top_layout = LEVEL_CONFIG=flow/$(1)_rate2 $(let BUILD,$(R2),$(call layout,$(1),$(2),$(3)))
 R2_TOP_FILES := flow/scheat_dde_rate2/setup.tcl
+SDC_R2_scheat_dde := constraints/scheat_dde_func_rate2.sdc constraints/scheat_dde.sdc
 R2_VIEWS_scheat_dde := $(R2)/dde_lane/views/dde_lane.lef $(R2)/dde_lane/views/dde_lane_slow.lib $(R2)/dde_lane/views/dde_lane_fast.lib \
   $(R2)/dde_front/views/dde_front.lef $(R2)/dde_front/views/dde_front_slow.lib $(R2)/dde_front/views/dde_front_fast.lib
 
-$(R2)/dde_front/views/dde_front.lef $(R2)/dde_front/views/dde_front_slow.lib $(R2)/dde_front/views/dde_front_fast.lib &: $(D0)/dde_front/views/dde_front.lef
+$(R2)/dde_front/views/dde_front.lef $(R2)/dde_front/views/dde_front_slow.lib $(R2)/dde_front/views/dde_front_fast.lib &: $(E0)/dde_front/views/dde_front.lef
 	mkdir -p $(R2)
-	ln -sfn ../d0/dde_front $(R2)/dde_front
+	ln -sfn ../e0/dde_front $(R2)/dde_front
 
 $(R2)/scheat_dde/synth.sum: FORCE
-	$(call checksum,$(RTL) $(SDC_scheat_dde) tools/synthesis.tcl)
+	$(call checksum,$(RTL) $(R2_PATCHES) $(SDC_R2_scheat_dde) tools/synthesis.tcl)
 
 $(R2)/scheat_dde/synth.done: export RTL_DEFINES = $(R2_DEFINES)
-$(R2)/scheat_dde/synth.done: $(R2)/scheat_dde/synth.sum
-	$(call synthesize,scheat_dde,$(R2)/scheat_dde/synth,constraints/scheat_dde_func.sdc,rtl,rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
+$(R2)/scheat_dde/synth.done: $(R2)/scheat_dde/synth.sum $(R2_SRC)/patched.done
+	$(call synthesize,scheat_dde,$(R2)/scheat_dde/synth,constraints/scheat_dde_func_rate2.sdc,$(R2_SRC)/rtl,$(R2_SRC)/rtl/dde_pkg.sv,$(BLACKBOXES_scheat_dde))
 	! cmp -s $(R2)/scheat_dde/synth/netlist.v $(BUILD)/scheat_dde/synth/netlist.v || { echo "the rate-2 top's netlist equals the rate-1 top's: the define did not reach synthesis"; exit 1; }
 	sha256sum $(R2)/scheat_dde/synth/netlist.v > $@
 
 $(R2)/scheat_dde/floorplan.sum: $(R2)/scheat_dde/synth.done $(R2_VIEWS_scheat_dde) FORCE
-	$(call checksum,$(R2)/scheat_dde/synth/netlist.v $(SDC_scheat_dde) $(FLOORPLAN_LIB) $(R2_TOP_FILES) flow/scheat_dde_rate2/floorplan.tcl $(R2_VIEWS_scheat_dde))
+	$(call checksum,$(R2)/scheat_dde/synth/netlist.v $(SDC_R2_scheat_dde) $(FLOORPLAN_LIB) $(R2_TOP_FILES) flow/scheat_dde_rate2/floorplan.tcl $(R2_VIEWS_scheat_dde))
 
 $(R2)/scheat_dde/floorplan.done: $(R2)/scheat_dde/floorplan.sum
 	$(call r2_top_layout,scheat_dde,flow/lib/run_floorplan.tcl,$(R2)/scheat_dde/floorplan.log)

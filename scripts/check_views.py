@@ -18,9 +18,10 @@ import sys
 from pathlib import Path
 
 LEVELS = ["dde_lane", "dde_front", "scheat_dde"]
-FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/"}
-# D1 changes the top alone, and its partitions are D0's, checked there
-OWN_LEVELS = {"D1": ["scheat_dde"]}
+FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/", "E0": "e0/"}
+# D1 changes the top alone and E0 the front end and top, and their lanes are
+# D0's, checked there
+OWN_LEVELS = {"D1": ["scheat_dde"], "E0": ["dde_front", "scheat_dde"]}
 CORNERS = ["fast", "typical", "slow"]
 
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')

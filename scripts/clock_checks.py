@@ -23,9 +23,9 @@ SESSION_SECONDS = 900
 SINK_ROLES = ("register", "macro", "partition")
 # Revisions from B0 on lie in their own trees under the build folder. D1
 # changes the top alone and reads D0's partitions, layouts and
-# configurations as they are.
-REVISIONS = ("a0", "b0", "c0", "d0", "d1")
-INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0"}
+# configurations as they are, and E0 reads D0's lanes so.
+REVISIONS = ("a0", "b0", "c0", "d0", "d1", "e0")
+INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0", ("e0", "dde_lane"): "d0"}
 
 
 class Fault(Exception):

@@ -17,8 +17,8 @@ import sys
 from pathlib import Path
 
 LEVELS = ["dde_lane", "dde_front", "scheat_dde"]
-FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/"}
-OWN_LEVELS = {"D1": ["scheat_dde"]}
+FOLDERS = {"A0": "", "B0": "b0/", "C0": "c0/", "D0": "d0/", "D1": "d1/", "E0": "e0/"}
+OWN_LEVELS = {"D1": ["scheat_dde"], "E0": ["dde_front", "scheat_dde"]}
 KINDS = [("DEF", "def"), ("GDS", "gds"), ("netlist", "v")]
 
 

@@ -29,6 +29,8 @@ CONFIGS = [
     ("dde_front_d0", "D0", "{build}/d0/dde_front/signoff"),
     ("scheat_dde_d0", "D0", "{build}/d0/scheat_dde/signoff"),
     ("scheat_dde_d1", "D1", "{build}/d1/scheat_dde/signoff"),
+    ("dde_front_e0", "E0", "{build}/e0/dde_front/signoff"),
+    ("scheat_dde_e0", "E0", "{build}/e0/scheat_dde/signoff"),
 ]
 
 

@@ -18,7 +18,7 @@ NETS = ["VDD", "VSS"]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 SESSION_SECONDS = 1800
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1"), "e0": ("_e0", "e0")}
 
 
 class Fault(Exception):

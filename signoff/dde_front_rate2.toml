@@ -1,4 +1,4 @@
-# The front end's D0 layout, unchanged, signed off again for the rate-2
+# The front end's E0 layout, unchanged, signed off again for the rate-2
 # derivative: its bench and power workload run at a lane rate of 2, at A0's
 # 0.9091 ns.
 include = "signoff/dde_front.limits.toml"
@@ -8,12 +8,12 @@ design = "designs/dde_front_rate2.json"
 [vars]
 build = "build"
 
-# The D0 layout, and A0's synthesized netlist, which the ECOs and the spare
-# cells leave as it is
+# The E0 layout, and the netlist synthesized from E0's RTL, to which the
+# layout adds only the spares
 [files]
-synth = "$build/dde_front/synth/netlist.v"
-def = "$build/d0/dde_front/final/dde_front.def"
-gds = "$build/d0/dde_front/final/dde_front.gds"
+synth = "$build/e0/front_base/dde_front/synth/netlist.v"
+def = "$build/e0/dde_front/final/dde_front.def"
+gds = "$build/e0/dde_front/final/dde_front.gds"
 
 # Partition port budgets: in functional mode the delay outside the
 # partition at each interface, in ns, the same at both clocks (partition

@@ -1,6 +1,7 @@
 # scheat_dde at a lane rate of 2: the top, with the partitions as placed blocks; signals on M1 to M7
 
 set partitions {dde_lane dde_front}
+set func_sdc constraints/scheat_dde_func_rate2.sdc
 set min_layer M2
 set max_layer M7
 # At 0.7 the output FIFO crossed twice the spine's horizontal tracks at
@@ -34,3 +35,8 @@ set case_free_ports {test_mode}
 # kept straight, one track stayed over in front of lane 1's pins in about
 # half the runs, wherever the last repair had moved a cell.
 set global_route_args {-critical_nets_percentage 0}
+
+# The reset pins reach s_axis_tready, m_axis_tvalid and apb_pready through
+# the synchronizers' asynchronous clear, an arc that the timer leaves out
+# unless asked, so repair would not see those paths.
+set ::sta_preset_clear_arcs_enabled 1

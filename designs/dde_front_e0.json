@@ -1,0 +1,93 @@
+{
+  "top": "dde_front",
+  "files": [
+    "build/e0/src/rtl/dde_pkg.sv",
+    "build/e0/src/rtl/front_fifo.sv",
+    "build/e0/src/rtl/front_ingress.sv",
+    "build/e0/src/rtl/front_prescan.sv",
+    "build/e0/src/rtl/front_mover.sv",
+    "build/e0/src/rtl/sram_256x128.sv",
+    "build/e0/src/rtl/dde_front.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9091,
+      "target_ns": 0.9091
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "scheat_dde_tb",
+    "files": [
+      "build/e0/src/rtl/lane_ingress.sv",
+      "build/e0/src/rtl/lane_unpack.sv",
+      "build/e0/src/rtl/lane_accum.sv",
+      "build/e0/src/rtl/lane_result.sv",
+      "build/e0/src/rtl/lane_fixup.sv",
+      "build/e0/src/rtl/rf_64x64.sv",
+      "build/e0/src/rtl/sram_64x256.sv",
+      "build/e0/src/rtl/dde_lane.sv",
+      "build/e0/src/rtl/reset_sync.sv",
+      "build/e0/src/rtl/sync_2ff.sv",
+      "build/e0/src/rtl/clock_gate.sv",
+      "build/e0/src/rtl/dde_queue.sv",
+      "build/e0/src/rtl/dde_scan.sv",
+      "build/e0/src/rtl/dde_out_fifo.sv",
+      "build/e0/src/rtl/dde_merge.sv",
+      "build/e0/src/rtl/apb_bridge.sv",
+      "build/e0/src/rtl/dde_regs.sv",
+      "build/e0/src/rtl/dde_passthru.sv",
+      "build/e0/src/rtl/scheat_dde.sv",
+      "build/e0/src/tb/scheat_dde_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_front",
+    "plusargs": [
+      "+test=workload",
+      "+test=wide",
+      "+test=headers",
+      "+test=counts",
+      "+test=errors",
+      "+test=stalls +seed=1",
+      "+test=resets +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=regs",
+      "+test=tiny",
+      "+test=backlog",
+      "+test=edges"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/decoder.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dde_front_e0/setup.tcl",
+    "sdc": [
+      "constraints/dde_front_func_c0.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Apache Parquet file format, Encodings: Delta Encoding (DELTA_BINARY_PACKED)"
+    ]
+  }
+}

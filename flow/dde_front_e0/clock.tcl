@@ -1,0 +1,1 @@
+source flow/dde_front/clock.tcl

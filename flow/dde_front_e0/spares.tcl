@@ -1,0 +1,1 @@
+source flow/dde_front/spares_d0.tcl

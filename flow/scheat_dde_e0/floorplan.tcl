@@ -1,0 +1,1 @@
+source flow/scheat_dde/floorplan.tcl

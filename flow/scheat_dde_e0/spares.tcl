@@ -1,0 +1,1 @@
+source flow/scheat_dde/spares_d0.tcl
