@@ -1,9 +1,9 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
-# coverage and mutants, the D1 bench on its patched copy of tb/, the lane's
-# flow through placement with its equivalence check, the same at a lane rate
-# of 2 with the bench and mutants there, and the early sign-off checks of
-# every level.
+# coverage and mutants, the D1 and E0 benches on their patched copies, the
+# input pause and output stall benches at both lane rates, the lane's flow through placement
+# with its equivalence check, the same at a lane rate of 2 with the bench and
+# mutants there, and the early sign-off checks of every level.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -45,6 +45,14 @@ step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
 step d1_src make d1-src
 step bench_d1 verdict build/ci/bench_d1.signoff signoff/scheat_dde_d1.toml \
   --only lock,design,bench --out build/ci/signoff_bench_d1 -j 8
+step e0_src make e0-src
+step bench_e0 verdict build/ci/bench_e0.signoff signoff/scheat_dde_e0.toml \
+  --only lock,design,bench,mutants --out build/ci/signoff_bench_e0 -j 8
+step rate2_src make rate2-src
+step pause_e0 bash tests/run_input_pause.sh --rate 1 --rtl build/e0/src/rtl
+step pause_rate2 bash tests/run_input_pause.sh --rate 2 --rtl build/rate2/src/rtl
+step stall_e0 bash tests/run_output_stall.sh --rate 1 --rtl build/e0/src/rtl
+step stall_rate2 bash tests/run_output_stall.sh --rate 2 --rtl build/rate2/src/rtl
 step flow_lane make ci-flow
 step early_lane verdict build/ci/early_lane.signoff signoff/dde_lane.toml \
   --early build/dde_lane/place.def --out build/ci/early_lane -j 8
@@ -59,6 +67,12 @@ step early_front verdict build/ci/early_front.signoff signoff/dde_front.toml \
 step synth_top make synth-scheat_dde
 step early_top verdict build/ci/early_top.signoff signoff/scheat_dde.toml \
   --early build/scheat_dde/synth/netlist.v --out build/ci/early_top -j 8
+step synth_front_e0 make e0-synth-dde_front
+step early_front_e0 verdict build/ci/early_front_e0.signoff signoff/dde_front_e0.toml \
+  --early build/e0/front_base/dde_front/synth/netlist.v --out build/ci/early_front_e0 -j 8
+step synth_top_e0 make e0-synth-scheat_dde
+step early_top_e0 verdict build/ci/early_top_e0.signoff signoff/scheat_dde_e0.toml \
+  --early build/e0/scheat_dde/synth/netlist.v --out build/ci/early_top_e0 -j 8
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
