@@ -6,6 +6,7 @@ returns their values, eight 64-bit values a beat, on a 512-bit AXI4-Stream
 output. It is configured and observed over APB, and it carries a neighboring
 tile's 513-bit bus across the die with a fixed delay. The data ports are on
 ``core_clk`` and the APB ports on ``apb_clk``, which is asynchronous to it.
+It may stop between transfers, and decoding does not need it.
 
 Ports
 -----
@@ -261,6 +262,9 @@ value count     N, at most 5 bytes, at most 2^31 - 1
 first value     zigzag varint, at most 5 bytes (INT32) or 10 (INT64)
 =============== ============================================================
 
+Block size, miniblocks and value count are compared in full, bits above 31
+included.
+
 Then come ceil((N - 1) / 128) blocks, none when N is 0 or 1. A block is a
 minimum delta (zigzag varint, at most 5 or 10 bytes), four width bytes, then
 four miniblocks, each of 32 deltas packed at its width, least significant bit
@@ -298,7 +302,8 @@ Result output
 -------------
 
 Values go out in page order, value j in slot j mod 8 of the page's beat j / 8.
-``m_axis_tkeep`` is all ones on every beat but a page's last.
+``m_axis_tkeep`` is all ones on every beat but a page's last and, on a page that
+ends in error, the beat before it.
 
 =============================== =============================================
 page                            beats
@@ -347,8 +352,10 @@ address name          access reset      meaning
 ======= ============= ====== ========== ==============================================
 0x000   ID            RO     see below  block identifier and version
 0x004   CTRL          RW     0x00000001 [0] enable, the input takes beats
-0x008   STATUS        RO     0          [0] a page is open at the output or queued,
-                                        [1] the output FIFO holds a beat
+0x008   STATUS        RO     0          [0] from a few core cycles after a page's
+                                        header is taken until its last beat has
+                                        left ``m_axis``, [1] the output FIFO holds
+                                        a beat
 0x00C   ERR_STATUS    W1C    0          sticky, [0] page header, [1] block header,
                                         [2] truncated
 0x010   PAGE_COUNT    RW     0          pages whose last beat has left ``m_axis``,
@@ -363,8 +370,14 @@ ID and PAGE_COUNT follow the revision. In A0, B0, C0 and D0, ID reads
 in both PAGE_COUNT and ERROR_COUNT. From D1 on, ID reads 0x0DDE0002 and
 PAGE_COUNT counts only the pages whose last beat left ``m_axis`` with
 ``m_axis_tuser`` low, so PAGE_COUNT plus ERROR_COUNT is the number of pages sent.
-Software tells the two meanings apart by ID. Nothing else differs between the
-revisions.
+Software tells the two meanings apart by ID. E0 reads as D1. The rate-2
+derivative reads as A0 to D0: ID 0x0DDE0001, and PAGE_COUNT counts every page.
+Beyond these registers the revisions differ only at the page input, where A0
+to D1 hold back output that E0 and the rate-2 derivative send (section "When
+requests meet").
+
+STATUS reads 0 from the core cycle after a page's last beat has left
+``m_axis``, when no later page has been taken.
 
 The counters are 32 bits and wrap. PAGE_COUNT and ERROR_COUNT count a page's
 last beat, and VALUE_COUNT adds the kept values of each beat (0 to 8). A
@@ -390,12 +403,17 @@ Counter write and increment
 
 ERR_STATUS write and set
     A write of 1 in the same core cycle as a set of that bit leaves it set. A
-    write of 0 never changes a bit.
+    write of 0 never changes a bit. A read in the same core cycle as a set
+    returns the value before the set.
 
 CTRL.enable cleared in mid-page
     From the core cycle after the write, ``s_axis_tready`` is low and no beat is
     taken, so the input pauses at a beat boundary. Beats already taken are
-    decoded and sent. Setting the bit again resumes the page with its next beat.
+    decoded and sent, and a page whose last block is in ends, error beat
+    included. Setting the bit again resumes the page with its next beat. A0 to
+    D1 hold back the values of a block whose header starts late in the last
+    beat taken, and a page's last values and error beat, until more of the
+    page is taken (*Specification*, section "Prescan").
 
 APB access during a core reset
     While the block sees the core in reset, an access ends with ``apb_pslverr``
@@ -409,8 +427,7 @@ APB reset during a transfer
 
 An error in a page while the next page arrives
     The faulty page ends with its error beat after its good values. Its input up
-    to ``s_axis_tlast`` is taken at the normal rate and dropped. The next page
-    decodes normally.
+    to ``s_axis_tlast`` is taken and dropped. The next page decodes normally.
 
 Back-pressure at a page end
     With ``m_axis_tready`` low on a page's last beat, or on the extra beat of a
@@ -421,9 +438,14 @@ Back-pressure at a page end
 
 Pages without blocks while the output is stalled
     Pages with N of 0 or 1, or with a failed page header, pass no work to the
-    lanes but each needs two page events. At most four events wait for the
-    output, so with ``m_axis_tready`` low ``s_axis_tready`` falls after about two
-    such pages and rises again once the output moves. No page is lost.
+    lanes, but each needs two page events and one output beat. With
+    ``m_axis_tready`` low and one such single-beat page offered every cycle
+    from an idle start, the block takes 15 pages at a lane rate of 1 and 19 at
+    a rate of 2, and ``s_axis_tready`` then stays low until the output moves.
+    Seven pages wait in the front end's input register and queues and as
+    events in the merge's page queue, one in the merge, and one beat each in
+    the output FIFO, which holds 7 beats at a rate of 1 and 11 at a rate of 2.
+    No page is lost.
 
 Resets
 ------

@@ -147,13 +147,30 @@ parse. Those six blocks still take 192 cycles in the lanes at a rate of 1, so
 the input never sets the pace. A block of more than four beats is parsed long before the next header
 arrives, so at the widths that fill the input bus the prescan never stalls it.
 
+A header that starts in the last 13 bytes of the newest beat (the last 9 for
+a page-header field) waits for the next beat, since its 14 bytes may not all
+be in. From E0 on it is also parsed from the bytes at hand in any cycle in
+which no beat comes in, so a paused input holds back no block whose bytes are
+all taken. Should those bytes fall short, the header waits for the next beat
+as before. A stream that keeps coming never takes this path, so it costs no
+cycle.
+
 Every header is range-checked as it is parsed (block size, miniblock count,
-a value count of at most 2^31 - 1, widths, varint lengths), and at ``s_axis_tlast`` the bytes received are compared
-with what the value count implies. Bytes after the last block are dropped
-without an error. On the first fault the prescan releases no further block,
-sends a page-end event that carries the error code and the number of good
-blocks, and drops the rest of the page's input up to ``s_axis_tlast``, taking
-it at the normal rate.
+a value count of at most 2^31 - 1, widths, varint lengths), and a page whose
+``s_axis_tlast`` comes before the last byte of its page header or last block
+is truncated. Bytes after the last block are dropped without an error. On the
+first fault the prescan releases no further block, sends a page-end event that
+carries the error code and the number of good blocks, and drops the rest of
+the page's input up to ``s_axis_tlast``.
+
+From E0 on the page-end event goes out as soon as the page's output is fixed:
+once its last block is released (its page header, for N of 0 or 1), or at its
+first fault. The bytes after that point are dropped and never written to the
+window, so the event already covers every word of the page, and the merge can
+finish the page while those bytes are still arriving or the input is paused.
+A0 to D1 send it only once ``s_axis_tlast`` has been taken, so there a page's
+last miniblock, its extra beat and its error beat wait for the page's last
+input beat.
 
 The prescan releases a block descriptor to the mover only once all the block's
 bytes are in the window. It also sends two page events for every page, a start
@@ -452,9 +469,9 @@ at width 64, by 0.5 to 1.4%. The goals are shares of 4 x ``LANE_RATE``. The
 sustained workload (at least four pages of 64 blocks, INT32 and INT64, widths
 drawn from 0 to 32, output always ready) must reach 0.9875 of it (3.95 values a
 cycle), and two pages of width-32 blocks must reach 0.96 (3.84). A run at
-widths 33 to 64 must come within 2% of the lower of 4 x ``LANE_RATE`` and the
-input bus's rate for its pages, and so must the runs of width-28 to width-32
-pages in the header test.
+widths 33 to 64 (two INT64 pages of 32 blocks) must come within 2% of the
+lower of 4 x ``LANE_RATE`` and the input bus's rate for its pages, and so must
+the runs of width-28 to width-32 pages in the header test.
 
 A rate is the values of the measured pages over the longer of two spans, the
 input span (first input beat to last input beat) and the output span (first
