@@ -25,17 +25,28 @@ CROSSINGS = {
 }
 SESSION_SECONDS = 1800
 
+# Reset pins and the handshake ports that their synchronizers gate, timed
+# through the flops' asynchronous clear in the functional mode. In shift
+# test_mode holds the synchronized resets inactive and the paths do not exist.
+RESET_PATHS = [("core_rst_n", "s_axis_tready"), ("core_rst_n", "m_axis_tvalid"), ("apb_rst_n", "apb_pready")]
+RESET_MODE = "func"
+
 # configuration suffix and layout folder under the build folder
-REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1")}
+REVISIONS = {"a0": ("", ""), "b0": ("_b0", "b0"), "c0": ("_c0", "c0"), "d0": ("_d0", "d0"), "d1": ("_d1", "d1"), "e0": ("_e0", "e0")}
 
 # D1 changes the top alone and reads D0's partitions as they are, with
 # D0's configurations and sign-off runs.
-INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0"}
+INHERITED = {("d1", "dde_lane"): "d0", ("d1", "dde_front"): "d0", ("e0", "dde_lane"): "d0"}
 
 # A partition port whose flat hold is faster than the zero hold budget
 # outside was only noted up to B0, where it reached 1.5 ps at 36 page-input
 # ports of the front end at FF. From C0 on it fails.
-HOLD_BUDGET = {"a0": "note", "b0": "note", "c0": "fail", "d0": "fail", "d1": "fail"}
+HOLD_BUDGET = {"a0": "note", "b0": "note", "c0": "fail", "d0": "fail", "d1": "fail", "e0": "fail"}
+
+# The reset paths were bounded by one period of their clock from E0 on. A0 to
+# D1 keep the bounds that they were laid out with, so their misses are noted
+# and stay open for those revisions.
+RESET_RULE = {"a0": "note", "b0": "note", "c0": "note", "d0": "note", "d1": "note", "e0": "fail"}
 
 
 class Fault(Exception):
@@ -191,11 +202,56 @@ def parse_ports(path):
     return ports
 
 
-def parse_session(out, flat):
+def parse_reset_paths(path):
+    """Each path's start clock and slack, and the flops whose clear arc (RESETN to QN) it takes."""
+    try:
+        checks = json.loads(path.read_text())["checks"]
+        paths = []
+        for check in checks:
+            pins = [point["pin"] for point in check["source_path"]]
+            through = [before.rpartition("/")[0] for before, after in zip(pins, pins[1:])
+                       if before.endswith("/RESETN") and after == before.rpartition("/")[0] + "/QN"]
+            paths.append({"clock": check["source_clock"], "slack": check["slack"] * 1e12, "through": through})
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Fault(f"{path}: path report not understood ({error})")
+    return paths
+
+
+def parse_reset_figures(path):
+    """{port: figures in ps} of the paths with the clear arcs enabled."""
+    figures = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        try:
+            end = fields[0]
+            arrival, required, output_delay, slack = (float(field) * 1e12 for field in fields[1:])
+        except ValueError:
+            raise Fault(f"{path}: line not understood: {line}")
+        if end in figures:
+            raise Fault(f"{path}: more than one path to {end}")
+        figures[end] = {"arrival": arrival, "required": required, "output_delay": output_delay, "slack": slack}
+    return figures
+
+
+def parse_clocks(path):
+    periods = {}
+    for line in path.read_text().splitlines():
+        name, _, period = line.partition("\t")
+        try:
+            periods[name] = float(period) * 1e12
+        except ValueError:
+            raise Fault(f"{path}: line not understood: {line}")
+    return periods
+
+
+def parse_session(out, flat, reset):
     expected = ["slack.rpt", "setup.json", "hold.json", "check_setup.rpt", "floating.rpt", "annotation.rpt",
                 "annotation.tsv", "link.tsv", "ports.tsv"]
     if flat:
         expected += [f"{crossing}_{check}.json" for crossing in CROSSINGS for check in ("setup", "hold")]
+    if reset:
+        expected += [f"reset_{end}{kind}.json" for _, end in RESET_PATHS for kind in ("", "_unswitched")]
+        expected += ["reset_figures.tsv", "reset_clocks.tsv"]
     absent = [name for name in expected if not (out / name).is_file()]
     if absent:
         raise Fault(f"{out}: the session wrote no {', '.join(absent)}")
@@ -211,6 +267,12 @@ def parse_session(out, flat):
     if flat:
         result["crossings"] = {(crossing, check): parse_paths(out / f"{crossing}_{check}.json")
                                for crossing in CROSSINGS for check in ("setup", "hold")}
+    if reset:
+        result["reset"] = {end: {"switched": parse_reset_paths(out / f"reset_{end}.json"),
+                                 "unswitched": parse_reset_paths(out / f"reset_{end}_unswitched.json")}
+                           for _, end in RESET_PATHS}
+        result["reset_figures"] = parse_reset_figures(out / "reset_figures.tsv")
+        result["clocks"] = parse_clocks(out / "reset_clocks.tsv")
     return result
 
 
@@ -282,9 +344,13 @@ def main():
                         help="take LEVEL's netlist and SPEF from the flow's final stage instead of its sign-off run")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL[:CORNER]=PATH")
+    parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL:MODE=PATH",
+                        help="time MODE of LEVEL with PATH in place of its configuration's files; repeat for several")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a0",
                         help="from b0 on, reads the levels' configurations of that revision and the layouts under "
                              "BUILD/REVISION; d1 takes its partitions' from d0")
+    parser.add_argument("--reset-paths", choices=["note", "fail"],
+                        help="what a reset path over its limit does; default note up to D1, fail from E0 on")
     parser.add_argument("--hold-budget", choices=["note", "fail"],
                         help="what a port under the zero hold budget does; default note for A0 and B0, fail from C0 on")
     parser.add_argument("--out", help="default build/flat, or build/REVISION/flat from B0 on")
@@ -293,6 +359,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     hold_rule = arguments.hold_budget or HOLD_BUDGET[arguments.revision]
+    reset_rule = arguments.reset_paths or RESET_RULE[arguments.revision]
+    reset_misses = []
 
     if arguments.out is None:
         arguments.out = str(ROOT / "build" / REVISIONS[arguments.revision][1] / "flat")
@@ -332,6 +400,18 @@ def main():
     memories = sorted(memories - set(partitions))
     modes = {level: {mode["name"]: [str(ROOT / sdc) for sdc in mode["sdc"]] for mode in settings[level]["mode"]}
              for level in levels}
+    replaced = {}
+    for setting in arguments.sdc:
+        name, _, path = setting.partition("=")
+        level, _, mode = name.partition(":")
+        if level not in modes or mode not in modes[level] or not path:
+            faults.append(f"--sdc {setting}: give LEVEL:MODE=PATH with a level and mode of {TOP} {arguments.revision.upper()}")
+            continue
+        replaced.setdefault((level, mode), []).append(str(pathlib.Path(path).resolve()))
+    for (level, mode), files in replaced.items():
+        modes[level][mode] = files
+    if faults:
+        return finish()
 
     try:
         netlists, parasitics = input_paths(arguments, levels)
@@ -356,6 +436,12 @@ def main():
     for path in list(netlists.values()) + list(parasitics.values()):
         if not readable(path):
             faults.append(f"missing or unreadable input {show(path)}")
+    for level in levels:
+        for files in modes[level].values():
+            faults.extend(f"missing or unreadable constraints {show(pathlib.Path(sdc))}"
+                          for sdc in files if not readable(pathlib.Path(sdc)))
+    if RESET_MODE not in modes[TOP]:
+        faults.append(f"{TOP} has no mode {RESET_MODE}, so the reset assertion paths cannot be timed")
     for level in partitions:
         for mode in modes[TOP]:
             if mode not in modes[level]:
@@ -387,12 +473,15 @@ def main():
             spefs = [TOP, str(parasitics[(TOP, corner)])]
             for level in partitions:
                 spefs += [level, str(parasitics[(level, corner)])]
-            jobs.append((("flat", mode, corner), out / mode / corner, {
+            flat_variables = {
                 "FLAT_TOP": TOP,
                 "FLAT_NETLISTS": " ".join(str(netlists[level]) for level in partitions + [TOP]),
                 "FLAT_PARASITICS": " ".join(spefs),
                 "FLAT_COPIES": " ".join(f"{instance} {module}" for instance, module in copies),
-                "FLAT_SDC": " ".join(modes[TOP][mode])}))
+                "FLAT_SDC": " ".join(modes[TOP][mode])}
+            if mode == RESET_MODE:
+                flat_variables["FLAT_RESET_PATHS"] = " ".join(" ".join(pair) for pair in RESET_PATHS)
+            jobs.append((("flat", mode, corner), out / mode / corner, flat_variables))
             for level in partitions:
                 jobs.append(((level, mode, corner), out / level / mode / corner, {
                     "FLAT_TOP": level,
@@ -419,7 +508,7 @@ def main():
                 faults.append(f"{label}: session exited with {code} ({show(folder / 'session.log')}): " + " | ".join(errors))
                 continue
             try:
-                sessions[name] = parse_session(folder, name[0] == "flat")
+                sessions[name] = parse_session(folder, name[0] == "flat", name[0] == "flat" and name[1] == RESET_MODE)
                 sessions[name]["seconds"] = seconds
             except Fault as fault:
                 faults.append(f"{label}: {fault}")
@@ -498,6 +587,56 @@ def main():
                     say(f"{mode:<6} {corner:<6} {title:<23} {check:<6} {worst['slack']:>9.1f}  {worst['start']} -> {worst['end']}")
                     detail.append(f"{mode} {corner} {title} {check}:")
                     detail += [f"  {path['slack']:9.1f}  {path['start']} -> {path['end']}" for path in paths]
+
+    # reset assertion
+    say()
+    say("Reset assertion through the synchronizers' asynchronous clear, with preset and clear arcs enabled")
+    say("limit = the start clock's period less the port's output delay, the largest required time that the bound may give;")
+    say("without = the same query before the arcs were enabled")
+    say(f"{'mode':<6} {'corner':<6} {'path':<29} {'delay ps':>9} {'required':>9} {'limit':>9} {'slack ps':>9} "
+        f"{'without':>8}  through")
+    for corner in CORNERS:
+        label = f"flat {RESET_MODE} {corner}"
+        session = sessions.get(("flat", RESET_MODE, corner))
+        if not session:
+            faults.append(f"{label}: no session result, so the reset assertion paths are untimed")
+            continue
+        for start, end in RESET_PATHS:
+            title = f"{start} -> {end}"
+            found = session["reset"][end]
+            before = found["unswitched"]
+            without = "none" if not before else f"{before[0]['slack']:.1f}"
+            if before:
+                notes.append(f"{label}: {title} is timed even without preset and clear arcs, slack {before[0]['slack']:.1f} ps")
+            if not found["switched"]:
+                say(f"{RESET_MODE:<6} {corner:<6} {title:<29} {'no path':>9}")
+                faults.append(f"{label}: no path from {start} to {end} even with preset and clear arcs enabled")
+                continue
+            path = dict(found["switched"][0])
+            if end not in session["reset_figures"]:
+                say(f"{RESET_MODE:<6} {corner:<6} {title:<29} {'no figures':>9}")
+                faults.append(f"{label}: the session reported {title} but wrote no figures for it")
+                continue
+            path.update(session["reset_figures"][end])
+            period = session["clocks"].get(path["clock"])
+            limit = period - path["output_delay"] if period is not None else math.nan
+            through = ", ".join(path["through"]) or "no clear arc"
+            say(f"{RESET_MODE:<6} {corner:<6} {title:<29} {path['arrival']:>9.1f} {path['required']:>9.1f} "
+                f"{limit:>9.1f} {path['slack']:>9.1f} {without:>8}  {through}")
+            if period is None:
+                faults.append(f"{label}: {title} starts on clock {path['clock']}, whose period the session did not give")
+            elif path["required"] > limit + 0.05:
+                reset_misses.append(f"{label}: the bound on {title} is looser than one {path['clock']} period, required "
+                                    f"{path['required']:.1f} ps against {period:.1f} - {path['output_delay']:.1f} = {limit:.1f} ps")
+            if not path["through"]:
+                faults.append(f"{label}: {title} takes no asynchronous clear (RESETN to QN)")
+            if path["slack"] < 0:
+                reset_misses.append(f"{label}: {title} slack {path['slack']:.1f} ps (delay {path['arrival']:.1f} ps, "
+                                    f"required {path['required']:.1f} ps)")
+    if reset_rule == "fail":
+        faults.extend(reset_misses)
+    else:
+        notes.extend(f"{miss} (noted: {arguments.revision.upper()} keeps its released reset bounds)" for miss in reset_misses)
 
     # port budgets
     say()

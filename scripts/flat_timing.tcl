@@ -253,3 +253,38 @@ if {[dict size $copies]} {
     }
   }
 }
+
+# Reset assertion paths
+# A reset pin reaches its gated port through a reset_sync flop's
+# asynchronous clear (RESETN to QN), a preset or clear arc that the timer
+# leaves out of its graph unless sta_preset_clear_arcs_enabled is set. The
+# reports above are taken without it, as sign-off takes them. Each path is
+# asked for once before the switch and once after, to show that the switch
+# is what times it.
+if {[info exists ::env(FLAT_RESET_PATHS)]} {
+  foreach {start end} $::env(FLAT_RESET_PATHS) {
+    report_checks -from [get_ports $start] -to [get_ports $end] -path_delay max \
+      -format json > $out/reset_${end}_unswitched.json
+  }
+
+  # The JSON report rounds to four digits, so the figures are written
+  # apart, in seconds, from the path ends themselves.
+  set ::sta_preset_clear_arcs_enabled 1
+  set file [open $out/reset_figures.tsv w]
+  foreach {start end} $::env(FLAT_RESET_PATHS) {
+    report_checks -from [get_ports $start] -to [get_ports $end] -path_delay max -format json > $out/reset_$end.json
+    report_checks -from [get_ports $start] -to [get_ports $end] -path_delay max \
+      -format full_clock_expanded -fields $fields -digits 4 > $out/reset_$end.rpt
+    foreach path_end [find_timing_paths -from [get_ports $start] -to [get_ports $end] -path_delay max] {
+      puts $file [join [list $end [$path_end data_arrival_time] [$path_end data_required_time] \
+        [$path_end margin] [$path_end slack]] \t]
+    }
+  }
+  close $file
+
+  set file [open $out/reset_clocks.tsv w]
+  foreach clock [all_clocks] {
+    puts $file "[get_name $clock]\t[sta::time_ui_sta [get_property $clock period]]"
+  }
+  close $file
+}
