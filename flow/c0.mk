@@ -21,7 +21,7 @@ c0_timer = $(let BUILD,$(C0),$(call timer,$(1),$(2),$(3)))
 # ECO, final database and GDS, and the change counts against B0 and A0
 define c0_rules
 $(C0)/$(1)/eco.sum: $(B0)/$(1)/final.done $$(C0_VIEWS_$(1)) FORCE
-	$$(call checksum,$(B0)/$(1)/final/$(1).odb $(B0)/$(1)/final/$(1).spef $$(SDC_C0_$(1)) $$(C0_LIB) flow/$(1)/setup.tcl flow/$(1)/eco_c0.tcl $$(C0_VIEWS_$(1)))
+	$$(call checksum,$(B0)/$(1)/final/$(1).odb $(B0)/$(1)/final/$(1).spef $$(SDC_C0_$(1)) $$(C0_LIB) flow/$(1)/setup.tcl flow/$(1)/eco_c0.tcl $$(wildcard flow/$(1)/page_input.tcl) $$(C0_VIEWS_$(1)))
 
 $(C0)/$(1)/eco.done: $(C0)/$(1)/eco.sum
 	$$(call c0_layout,$(1),flow/lib/run_c0.tcl,$(C0)/$(1)/eco.log)

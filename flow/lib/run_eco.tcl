@@ -65,8 +65,10 @@ foreach item $freed {
 }
 
 # Extraction drops the router's patches from the database, so an ECO
-# without repairs copies the routed database as it is.
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $freed]} {
+# without repairs copies the routed database as it is. A level's own edits
+# (level_edits in its ECO file) always make an ECO.
+set edits [expr {[llength [info procs level_edits]] > 0}]
+if {!$edits && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $freed]} {
   puts "nothing to repair; the routed database passes unchanged"
   report_stage eco
   file copy -force $build/route.odb $build/eco.odb
@@ -80,6 +82,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![
   }
   remove_fillers
   global_route -start_incremental
+  if {$edits} { level_edits }
   foreach item $freed {
     lassign $item net worst pin
     set driver {}
