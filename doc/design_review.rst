@@ -4,7 +4,9 @@ Design review
 Each row is a fault found in the design by working a concrete case through it,
 with the fix now in the specification and the test or run that must show it.
 Rows R1 to R12 come from the first reading and S1 to S4 from a second reading.
-Rows R13 to R16 come from the reading of the rate-2 derivative.
+Rows R13 to R16 come from the reading of the rate-2 derivative, and R17 from
+the reading of E0's change to the prescan, given the requirements, the
+specification's section on the prescan and the change itself.
 Testbench runs are named by their ``+test`` argument. The testbench results are
 from the runs at commit 34e7fce, where all ten testbench runs pass in
 Verilator and in the simulator and the sign-off command's bench check passes. Layout results
@@ -231,3 +233,19 @@ name their run record.
      - the workload and width-32 runs at a rate of 2
      - pass, 7.9795 and 7.7917 values a cycle in the ``dde_lane_rate2`` and
        ``dde_front_rate2`` sign-off runs
+   * - R17
+     - E0's prescan sent a page's end as soon as its last block was
+       released, but took no beat while that end waited for the mover, where
+       the prescan before it dropped the page's trailing bytes meanwhile. Six
+       INT32 pages of 20 blocks at width 4, each with 200 beats after its
+       last block, streamed at full rate, took 2,762 cycles at a rate of 2
+       against 2,697, and the input fell 14 cycles further behind on each
+       page.
+     - medium
+     - The rest of the page is taken and dropped while its end waits
+       (``accept`` no longer waits for ``ST_CLOSE`` to pass).
+     - the reading's own bench, comparing the cycle of every handshake with
+       the released prescan over its cases at both rates
+     - pass: 2,672 cycles at a rate of 2 and 4,292 against 4,297 at a rate
+       of 1, and no input or output beat of any case later than with the
+       released prescan (run record *E0: the prescan change, laid out anew*)

@@ -147,9 +147,9 @@ parse. Those six blocks still take 192 cycles in the lanes at a rate of 1, so
 the input never sets the pace. A block of more than four beats is parsed long before the next header
 arrives, so at the widths that fill the input bus the prescan never stalls it.
 
-A header that starts in the last 13 bytes of the newest beat (the last 9 for
-a page-header field) waits for the next beat, since its 14 bytes may not all
-be in. From E0 on it is also parsed from the bytes at hand in any cycle in
+A block header that starts in the last 13 bytes of the newest beat waits for
+the next beat, since its 14 bytes may not all be in. (The page header's
+fields start within the page's first 16 bytes, so they never wait so.) From E0 on it is also parsed from the bytes at hand in any cycle in
 which no beat comes in, so a paused input holds back no block whose bytes are
 all taken. Should those bytes fall short, the header waits for the next beat
 as before. A stream that keeps coming never takes this path, so it costs no

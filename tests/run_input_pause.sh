@@ -90,7 +90,8 @@ for test in "${tests[@]}"; do
       > "${log}" 2>&1 || status=$?
   fi
   grep -E "^(FIGURE|latency|input_pause)" "${log}" | sed 's/^/    /' || true
-  if [ "${status}" -eq 0 ] && ! grep -q "BENCH FAIL" "${log}" && grep -q "^BENCH PASS" "${log}"; then
+  # an error of a bound check or of a final block leaves the exit code at 0
+  if [ "${status}" -eq 0 ] && ! grep -qE "BENCH FAIL|%Error|^Error" "${log}" && grep -q "^BENCH PASS" "${log}"; then
     passed=$((passed + 1))
     echo "PASS ${test} (rate ${rate})"
   else

@@ -66,7 +66,8 @@ for name in empty one bad_header; do
   grep -E '^(WAIT|STALL|DRAIN|FAIL)' "${log}" || true
   pages="$(sed -n 's/^STALL case [a-z_]* rate [0-9]* pages \([0-9]*\).*/\1/p' "${log}")"
   counts="${counts} ${name} ${pages:-none}"
-  if [ "${status}" -ne 0 ] || ! grep -q '^PASS$' "${log}"; then
+  # an error of a bound check or of a final block leaves the exit code at 0
+  if [ "${status}" -ne 0 ] || grep -qE '%Error|^Error' "${log}" || ! grep -q '^PASS$' "${log}"; then
     echo "FAIL ${name} at rate ${rate} (exit ${status}), log in ${log}"
     failed=$((failed + 1))
   else
