@@ -83,6 +83,22 @@ def page_error(rng):
     return page, False, ERR_BLOCK_HEADER, 300
 
 
+def page_cut(rng):
+    """INT64, N = 385, ten-byte minimum deltas: block 1 starts at byte 148, byte 20 of beat 4."""
+    deltas = width8_deltas(rng, 128, -3) + width8_deltas(rng, 128, -(1 << 40)) + width8_deltas(rng, 128, 11)
+    values = values_from(37, deltas, bits=64)
+    blocks = [BlockOptions(min_delta_length=10, widths=(8, 8, 8, 8))] * 3
+    page = encode_page(values, True, blocks=blocks)
+
+    expect(page[:6] == bytes.fromhex("80010481034a"), "page header fields")
+    expect(page[14] & 0x80 and not page[15] & 0x80, "block 0 minimum delta length")
+    expect(page[156] & 0x80 and not page[157] & 0x80, "block 1 minimum delta length")
+    expect(page[158:162] == bytes([8] * 4), "block 1 widths")
+    expect(page[300:304] == bytes([8] * 4), "block 2 widths")
+    expect(len(page) == 432, "page length")
+    return page, True, ERR_NONE, 385
+
+
 def page_follow(rng, int64, count):
     bits = 64 if int64 else 32
     values = [rng.getrandbits(bits)]
@@ -121,6 +137,7 @@ def build_cases():
     plain = page_tail(rng, 0)
     trailed = (plain[0] + bytes(rng.randrange(256) for _ in range(3000)),) + plain[1:]
     cases["input_pause_latency"] = [plain, trailed, page_follow(rng, False, 1000)]
+    cases["input_pause_cut"] = [page_cut(rng), page_follow(rng, False, 200)]
 
     files = {}
     for name, pages in cases.items():

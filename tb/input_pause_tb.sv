@@ -29,6 +29,15 @@ module input_pause_tb;
   localparam int LATENCY_BEAT = 1;
   localparam int LATENCY_SLACK = 2;
 
+  // Block 1 of the cut page starts at byte 20 of input beat 4, so its
+  // 14-byte header is cut short until beat 5 comes in. Its first value is
+  // value 129, in output beat 16. Pauses of both parities are run because
+  // the prescan may try the cut header again while the input stands, and
+  // such a retry must not shift the page's output.
+  localparam int CUT_TAKEN = 5;
+  localparam int CUT_BEAT = 16;
+  localparam int CUT_PAUSES [4] = '{40, 41, 120, 121};
+
   logic         core_clk = 1'b0;
   logic         apb_clk = 1'b0;
   logic         core_rst_n = 1'b1;
@@ -521,6 +530,59 @@ module input_pause_tb;
                      trailed_first, plain_first, trailed_last, plain_last));
   endtask
 
+  // The input stands for each of CUT_PAUSES cycles after beat CUT_TAKEN - 1,
+  // the page run anew from reset each time. Block 1's first value and the
+  // page's last beat must leave the same number of cycles after the beat
+  // that resumes the input, whatever the pause.
+  task automatic test_cut(input string name);
+    int unsigned resume;
+    int held;
+    int gap;
+    int first [4];
+    int last [4];
+
+    load_case(name);
+    if (in_page_start[1] <= CUT_TAKEN || exp_page_start[1] <= CUT_BEAT)
+      fail($sformatf("case %s page 0 has %0d input and %0d output beats", name, in_page_start[1],
+                     exp_page_start[1]));
+
+    foreach (CUT_PAUSES[run]) begin
+      reset_both();
+      @(negedge core_clk);
+      snk_to = exp_page_start[page_total];
+      src_to = CUT_TAKEN;
+      wait_input(CUT_TAKEN, 200);
+      held = in_taken;
+
+      // the beat offered at the next rising edge is taken one cycle later
+      resume = in_hs_cycle[CUT_TAKEN - 1] + CUT_PAUSES[run];
+      if (cycle > resume)
+        fail($sformatf("input beat %0d seen too late to place a pause of %0d cycles", CUT_TAKEN - 1,
+                       CUT_PAUSES[run]));
+      while (cycle < resume)
+        @(negedge core_clk);
+      if (in_taken != held)
+        fail($sformatf("%0d input beats taken while the input stood", in_taken - held));
+      src_to = in_page_start[page_total];
+      wait_done(2000);
+
+      gap = in_hs_cycle[CUT_TAKEN] - in_hs_cycle[CUT_TAKEN - 1] - 1;
+      if (gap != CUT_PAUSES[run])
+        fail($sformatf("input stood %0d cycles after beat %0d, meant %0d (s_axis_tready low at the resume)",
+                       gap, CUT_TAKEN - 1, CUT_PAUSES[run]));
+      first[run] = out_hs_cycle[CUT_BEAT] - in_hs_cycle[CUT_TAKEN];
+      last[run] = out_hs_cycle[exp_page_start[1] - 1] - in_hs_cycle[CUT_TAKEN];
+      $display("%s: input stood %0d cycles after beat %0d, %s left %0d cycles and the page's last beat %0d cycles after the resume",
+               name, gap, CUT_TAKEN - 1, values_of_beat(CUT_BEAT), first[run], last[run]);
+    end
+
+    foreach (CUT_PAUSES[run])
+      if (first[run] != first[0] || last[run] != last[0])
+        fail($sformatf("a pause of %0d cycles gives %0d and %0d cycles from the resume to output beats %0d and %0d, a pause of %0d gives %0d and %0d",
+                       CUT_PAUSES[run], first[run], last[run], CUT_BEAT, exp_page_start[1] - 1, CUT_PAUSES[0],
+                       first[0], last[0]));
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -541,6 +603,7 @@ module input_pause_tb;
       "error_enable": test_pause("input_pause_error", 5, 1'b1, 18, 32'h2);
       "error_valid": test_pause("input_pause_error", 5, 1'b0, 18, 32'h2);
       "latency": test_latency();
+      "cut_valid": test_cut("input_pause_cut");
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

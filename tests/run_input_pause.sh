@@ -27,7 +27,7 @@ case "${rate}" in
   *) echo "--rate must be 1 or 2" >&2; exit 2 ;;
 esac
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(blocks_enable blocks_valid tail_enable tail_valid error_enable error_valid latency)
+  tests=(blocks_enable blocks_valid tail_enable tail_valid error_enable error_valid latency cut_valid)
 fi
 
 # cases must match their generator
