@@ -47,7 +47,51 @@ proc slow_lane_outputs {} {
   puts "lane outputs: one gate after u_lane3/drain_data\[134\] swapped to RVT, [$buffer getName] in front of $count gates after u_lane0/tot_first"
 }
 
+# Nets over the slew limit
+# Two pass-through first-stage outputs also feed the scan chain's next flop,
+# 95 um away in the spine, and read 345 and 329 ps of slew at SS on the
+# routed database, over Liberty's 320. A signal net that the flow may change
+# and that reads over eco_kept_slew gets a buffer beside its driver for its
+# far load. Half way down the wire, the flop still drove its INVx11 and
+# 46 um of wire, at 328 ps.
+proc buffer_slow_nets {} {
+  global eco_kept_slew eco_kept_buffer
+  set block [ord::get_db_block]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set worst 0
+    set far {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set far $pin
+      }
+    }
+    if {$worst > $eco_kept_slew} { lappend slow [list $net $worst $far] }
+  }
+  foreach item $slow {
+    lassign $item net worst pin
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend driver [$iterm getInst] }
+    }
+    if {[llength $driver] != 1} { error "net [$net getName] over the slew has [llength $driver] drivers" }
+    set from [[lindex $driver 0] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {[$from xMin] / double($units)}]
+    set y [expr {[$from yMin] / double($units)}]
+    set buffer [insert_buffer -buffer_cell $eco_kept_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name slew_fix -net_name slew_fix]
+    puts [format "net %s reads %.1f ps of slew at %s: %s at (%.1f, %.1f)" [$net getName] $worst [get_full_name $pin] [$buffer getName] $x $y]
+  }
+  puts "slew: [llength $slow] nets over [format %.0f $eco_kept_slew] ps buffered"
+}
+
 proc level_edits {} {
+  buffer_slow_nets
   slow_page_input
   slow_lane_outputs
 }
