@@ -462,22 +462,31 @@ may be released in either order.
      - core reset alone
      - APB reset alone
    * - page input
-     - ``s_axis_tready`` low from the moment ``core_rst_n`` falls. The page in
+     - ``s_axis_tready`` falls within one ``core_clk`` period of
+       ``core_rst_n``, its 400 ps budget outside included. The page in
        flight is lost, and after the reset the next beat must be a page's
        first beat.
      - unaffected
    * - result output
-     - ``m_axis_tvalid`` low from the moment ``core_rst_n`` falls, even on a
-       beat that was offered. A page partly sent is not completed.
+     - ``m_axis_tvalid`` falls within one ``core_clk`` period of
+       ``core_rst_n``, its 350 ps budget outside included, even on a beat
+       that was offered. A page partly sent is not completed.
      - unaffected
    * - APB
      - accesses end with ``apb_pslverr`` and no effect, as above. The registers
        return to their reset values.
-     - ``apb_pready`` low from the moment ``apb_rst_n`` falls. The transfer in
-       flight is abandoned, and the registers keep their values.
+     - ``apb_pready`` falls within one ``apb_clk`` period of ``apb_rst_n``,
+       its 4.0 ns budget outside included. The transfer in flight is
+       abandoned, and the registers keep their values.
    * - pass-through
      - unaffected
      - unaffected
+
+Each of these three ports is gated by its reset synchronizer's asynchronous
+clear, with no clock edge on the way, so the source sees it low at the first
+edge of the port's clock that comes a full period after the reset pin falls.
+These bounds hold from E0 on. A0 to D1 were laid out with looser ones (the
+integration notes, section "Resets").
 
 After ``core_rst_n`` rises, ``s_axis_tready`` rises within a few ``core_clk``
 cycles, and a beat offered in the first cycle waits for it. An APB access that

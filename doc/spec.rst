@@ -383,6 +383,15 @@ ready into the merge are gated by ``u_output_reset`` by the east edge, and
 ``apb_pready`` by the APB ``reset_sync``. The top also gates ``s_axis_tvalid``
 into the front end, and ``s_axis_tready`` at the port, with ``CTRL.enable``.
 
+The path from each reset pin through its synchronizer's clear to the port must
+fit in one period of the pin's clock with the port's budget outside, so that
+the source sees the port low a period after the pin falls. At E0's 833.3 ps
+that leaves 433.3 ps to ``s_axis_tready``, 483.3 ps to ``m_axis_tvalid`` and
+6.0 ns to ``apb_pready``. The reset pins enter near the clock pins on the
+north edge, so the path to ``s_axis_tready`` crosses from x 239 um to the
+page input's low corner of the west edge, about 450 um, and it is the
+tightest of the three.
+
 Flow control
 ------------
 
@@ -599,8 +608,9 @@ Reset of one domain
 A reset of one domain alone leaves the other domain working.
 
 Core reset alone
-    From the moment ``core_rst_n`` falls, ``s_axis_tready`` and
-    ``m_axis_tvalid`` are low. Every page in flight is lost, including a page
+    Within one ``core_clk`` period of ``core_rst_n`` falling, budgets outside
+    included, ``s_axis_tready`` and ``m_axis_tvalid`` are low (section "Port
+    gating"). Every page in flight is lost, including a page
     partly sent on ``m_axis``, which is not completed. After the reset the
     source must restart at a page boundary, with a page's first beat. The
     registers return to their reset values. APB accesses to them end with
@@ -613,7 +623,7 @@ APB reset alone
     the core domain. A transfer in flight is abandoned. The core performs a
     write caught in the reset either whole or not at all, because the address,
     data and direction it reads have no reset and do not change while its
-    request is up. ``apb_pready`` is low from the moment ``apb_rst_n`` falls.
+    request is up. ``apb_pready`` falls within one ``apb_clk`` period of ``apb_rst_n``.
 
 Both resets
     Everything but the pass-through returns to its reset state, and the two may

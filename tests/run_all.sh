@@ -1,9 +1,10 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
-# coverage and mutants, the D1 and E0 benches on their patched copies, the
-# input pause and output stall benches at both lane rates, the lane's flow through placement
-# with its equivalence check, the same at a lane rate of 2 with the bench and
-# mutants there, and the early sign-off checks of every level.
+# coverage, the D1 bench and E0's with its mutants on their patched copies,
+# the input pause and output stall benches at both lane rates, the lane's flow
+# through placement with its equivalence check, the same at a lane rate of 2
+# with the bench and mutants there, and the early sign-off checks of every
+# level.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -41,7 +42,7 @@ step unit_front sh tests/unit/run_front.sh
 step unit_top bash tests/unit/run_top.sh
 step xcheck bash tests/run_xcheck.sh
 step bench verdict build/ci/bench.signoff signoff/scheat_dde.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench -j 8
+  --only lock,design,bench,coverage --out build/ci/signoff_bench -j 8
 step d1_src make d1-src
 step bench_d1 verdict build/ci/bench_d1.signoff signoff/scheat_dde_d1.toml \
   --only lock,design,bench --out build/ci/signoff_bench_d1 -j 8
