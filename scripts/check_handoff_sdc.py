@@ -85,10 +85,10 @@ def hand_off_sdcs(folder, level):
     return sdcs
 
 
-def level_views(folder, level, corner, partitions_folder):
+def level_views(folder, level, corner, partition_folders):
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
     liberty = [platform / "lib/NLDM" / f"{macro}.lib" for macro in level_setting(level, "macro_masters")]
-    liberty += [partitions_folder / partition / f"{partition}_{corner}.lib"
+    liberty += [partition_folders[partition] / partition / f"{partition}_{corner}.lib"
                 for partition in level_setting(level, "partitions")]
     views = {"netlist": folder / level / f"{level}.v", "spef": folder / level / f"{level}_{corner}.spef",
              "liberty": liberty}
@@ -254,9 +254,10 @@ def main():
     folders = dict(revisions)
     for revision, folder in revisions:
         faults[revision] = []
-        partitions_folder = folder
-        if revision in INHERITED:
-            partitions_folder = folders.get(INHERITED[revision], folder.parent / INHERITED[revision])
+        # a partition that the revision does not lay out comes from the one it inherits
+        inherited = folders.get(INHERITED.get(revision), folder.parent / INHERITED.get(revision, revision))
+        partition_folders = {level: folder if level in OWN_LEVELS.get(revision, LEVELS) else inherited
+                             for level in LEVELS}
         own = [level for level in levels if level in OWN_LEVELS.get(revision, LEVELS)]
         if not own:
             faults[revision].append(f"no level of {revision.upper()} among {', '.join(levels)}")
@@ -265,7 +266,7 @@ def main():
                 sdcs = hand_off_sdcs(folder, level)
                 for mode in MODES:
                     for corner in CORNERS:
-                        views = level_views(folder, level, corner, partitions_folder)
+                        views = level_views(folder, level, corner, partition_folders)
                         for kind, sdc in zip(KINDS, sdcs[(mode, corner)]):
                             jobs.append({"revision": revision, "folder": folder, "level": level, "mode": mode,
                                          "corner": corner, "kind": kind, "sdc": sdc, "views": views,

@@ -14,6 +14,9 @@ set macro_masters {}
 set config flow/$level
 if {[info exists ::env(LEVEL_CONFIG)]} { set config $::env(LEVEL_CONFIG) }
 source $config/setup.tcl
+# A level that times the reset pins' clear arcs sets a timer variable, which
+# the writer would copy into the file; the hand-off SDC stays plain.
+set ::sta_preset_clear_arcs_enabled 0
 
 # Liberty of the corner
 set process [dict get {slow SS fast FF typical TT} $corner]
