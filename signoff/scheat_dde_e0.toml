@@ -10,7 +10,7 @@ build = "build"
 # The E0 layout on E0's front end and D0's lanes, and the netlist
 # synthesized from E0's RTL, to which the layout adds only the spares
 [files]
-synth = "$build/e0/top_base/scheat_dde/synth/netlist.v"
+synth = "$build/e0/scheat_dde/synth/netlist.v"
 def = "$build/e0/scheat_dde/final/scheat_dde.def"
 gds = "$build/e0/scheat_dde/final/scheat_dde.gds"
 
