@@ -75,6 +75,9 @@ rate-2 lane with 17 islands (signed off)       dde_lane     final         +58.0 
 rate-2 top, first placement (``rate2_top``)    scheat_dde   global route  +60.7      0          \+18.6  3          not run  7,790, 418.0 x 253.3
 rate-2 top, pin band 2.16 um (taken back)      scheat_dde   global route  -197.2     not kept   \+18.6  2          not run  not kept, 418.0 x 253.3
 rate-2 top, M2 reserve 0.20 (taken back)       scheat_dde   global route  +60.7      0          \+18.6  3          not run  7,790, 418.0 x 253.3
+E0 front end at 833.3 ps, spares (``e0``)      dde_front    final         +6.0       0          \+12.5  0          0        5,013, 70.6 x 227.3
+E0 top at 833.3 ps, islands after routing      scheat_dde   final         +49.3      0          \+12.6  0          0        not kept, 387.1 x 253.3
+E0 top, islands at placement, ECO (``e0``)     scheat_dde   final         +37.3      0          \+15.7  0          0        6,593, 387.1 x 253.3
 ============================================== ============ ============= ========== ========== ======= ========== ======== ===========================
 
 Runs 24 to 35 detail-route the top with its clock tree; their WNS and hold

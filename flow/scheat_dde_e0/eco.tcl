@@ -3,8 +3,28 @@ source flow/scheat_dde/eco.tcl
 # Page input into the front end
 # E0's top is laid out anew, and the flow's extraction read its page input
 # reaching 27 of the front end's pins up to 1.1 ps at FF ahead of the zero
-# hold budget, as A0's did, so it gets C0's RVT input buffers.
+# hold budget, as A0's did, so it gets C0's RVT input buffers. With them,
+# flat timing on sign-off's extraction still read 21 pins up to 1.0 ps
+# short, while the least setup margin over the budget at those pins was
+# 45.8 ps at SS. So every page-input pin of the front end also gets an RVT
+# buffer of its own beside the pin, about 8 ps later at FF.
 source flow/scheat_dde/page_input.tcl
+
+proc delay_page_input {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach iterm [[$block findInst u_front] getITerms] {
+    if {![string match s_axis_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_front/[[$iterm getMTerm] getName]] \
+      -location $location -buffer_name page_hold -net_name page_hold
+    incr count
+  }
+  puts "page input: $count front-end pins behind a buffer of their own"
+  if {$count < 256} { error "only $count page-input pins of the front end found" }
+}
 
 # Lane outputs under the zero hold budget
 # Flat timing of this layout on the flow's extraction read two lane outputs
@@ -93,5 +113,6 @@ proc buffer_slow_nets {} {
 proc level_edits {} {
   buffer_slow_nets
   slow_page_input
+  delay_page_input
   slow_lane_outputs
 }
