@@ -15,7 +15,7 @@ proc delay_page_input {} {
   set units [$block getDbUnitsPerMicron]
   set count 0
   foreach iterm [[$block findInst u_front] getITerms] {
-    if {![string match s_axis_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    if {![string match s_axis_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set box [$iterm getBBox]
     set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_front/[[$iterm getMTerm] getName]] \
