@@ -153,11 +153,47 @@ beat. The behaviour at each port during and after a reset is in
 *Interface*, section "Resets". While ``test_mode`` is 1 it holds the
 synchronized resets inactive, so neither reset has an effect in scan shift.
 
+The synchronizers' outputs also gate three handshake ports, ``s_axis_tready``
+and ``m_axis_tvalid`` on the core reset and ``apb_pready`` on the APB reset.
+Each of these ports falls through the asynchronous clear of a ``reset_sync``
+flop, with no clock edge on the way. From E0 on the block bounds each path by
+one period of the reset pin's own clock, counted from the pin with clock
+latency ignored, and the bound includes the port's output budget. The port is
+then low at the chip's register, with its outside path, by the next edge of
+that clock after the pin falls, which is the first edge that could take a
+transfer. At E0's 1.20 GHz, in ps, from the flat timing check on the
+sign-off runs' extraction (``make checks-e0``, development build of commit
+3ef9631):
+
+=================================== ========== ======== ========== ================ ================
+path                                bound      budget   inside,    delay, SS / FF   slack, SS / FF
+                                                        at most
+=================================== ========== ======== ========== ================ ================
+``core_rst_n`` to ``s_axis_tready`` 833.3 ps   400 ps   433.3 ps   399.7 / 229.5    +33.6 / +203.8
+``core_rst_n`` to ``m_axis_tvalid`` 833.3 ps   350 ps   483.3 ps   367.7 / 204.9    +115.6 / +278.4
+``apb_rst_n`` to ``apb_pready``     10 ns      4.0 ns   6.0 ns     639.7 / 319.7    +5,360.3 / +5,680.3
+=================================== ========== ======== ========== ================ ================
+
+The timer leaves a flop's clear arc out of its graph unless
+``sta_preset_clear_arcs_enabled`` is set. Sign-off does not set it, so it
+times only the recovery check at each flop's reset pin. E0's layout flow sets
+it at the top, and the project's own flat timing check (``make checks-e0``)
+times the three paths with it in ``func`` at SS and FF, failing on a negative
+slack, on a path that it cannot find, and on a bound longer than one period.
+In ``shift`` the paths do not exist, because ``test_mode`` holds the
+synchronized resets inactive.
+
+A0 to D1 keep the bounds that they were laid out with (1.0 ns from
+``core_rst_n`` and 4.0 ns from ``apb_rst_n``), which timed only the
+synchronizers' recovery. In their layouts ``core_rst_n`` reaches
+``s_axis_tready`` in 539.5 ps at SS (D1, flat timing on the flow's
+extraction), 106 ps over the limit above, so there the source can still
+find ``s_axis_tready`` high at the first edge a full period after the pin
+falls and hand over one more beat.
+
 Each reset pin carries a setup arc against its own clock in the Liberty
-models. It comes from the block's bound on the assertion path (1.0 ns from
-``core_rst_n``, 4.0 ns from ``apb_rst_n``, clock latency ignored), which keeps
-``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` falling promptly, and
-not from a synchronous release.
+models. It comes from the revision's bound on the assertion path, not from a
+synchronous release.
 
 Port budgets
 ------------

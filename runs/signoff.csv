@@ -105,6 +105,31 @@ dde_front_d0,setup_slack_ns,0.012838
 dde_front_d0,synth_cells,25265
 dde_front_d0,timed_endpoints,28190
 dde_front_d0,wire_length_um,273816
+dde_front_e0,bench_cycles,12730
+dde_front_e0,bench_input_bus_wide,5.2967
+dde_front_e0,bench_lane_rate,1
+dde_front_e0,bench_values_per_cycle,4
+dde_front_e0,bench_values_per_cycle_headers_w28,3.9942
+dde_front_e0,bench_values_per_cycle_headers_w29,3.9942
+dde_front_e0,bench_values_per_cycle_headers_w30,3.9942
+dde_front_e0,bench_values_per_cycle_headers_w31,3.9942
+dde_front_e0,bench_values_per_cycle_headers_w32,3.9942
+dde_front_e0,bench_values_per_cycle_w32,4.0015
+dde_front_e0,bench_values_per_cycle_w64,4.0013
+dde_front_e0,bench_values_per_cycle_w64_input,3.9022
+dde_front_e0,bench_values_per_cycle_wide,4.0029
+dde_front_e0,cell_area_um2,5012.69
+dde_front_e0,core_area_um2,15418.5
+dde_front_e0,die_area_um2,16057.5
+dde_front_e0,excepted_endpoints,0
+dde_front_e0,exceptions,1
+dde_front_e0,hold_slack_ns,0.012147
+dde_front_e0,period_ns,0.8333
+dde_front_e0,power_mw,47.296
+dde_front_e0,setup_slack_ns,0.027422
+dde_front_e0,synth_cells,26420
+dde_front_e0,timed_endpoints,28198
+dde_front_e0,wire_length_um,284481
 dde_front_rate2,bench_cycles,6614
 dde_front_rate2,bench_input_bus_wide,5.2967
 dde_front_rate2,bench_lane_rate,2
@@ -118,18 +143,18 @@ dde_front_rate2,bench_values_per_cycle_w32,7.7917
 dde_front_rate2,bench_values_per_cycle_w64,4.0416
 dde_front_rate2,bench_values_per_cycle_w64_input,3.9022
 dde_front_rate2,bench_values_per_cycle_wide,5.2391
-dde_front_rate2,cell_area_um2,4909.36
+dde_front_rate2,cell_area_um2,5012.69
 dde_front_rate2,core_area_um2,15418.5
 dde_front_rate2,die_area_um2,16057.5
 dde_front_rate2,excepted_endpoints,0
 dde_front_rate2,exceptions,1
-dde_front_rate2,hold_slack_ns,0.012624
+dde_front_rate2,hold_slack_ns,0.012147
 dde_front_rate2,period_ns,0.9091
-dde_front_rate2,power_mw,48.5789
-dde_front_rate2,setup_slack_ns,0.088638
-dde_front_rate2,synth_cells,25265
-dde_front_rate2,timed_endpoints,28190
-dde_front_rate2,wire_length_um,273816
+dde_front_rate2,power_mw,48.8142
+dde_front_rate2,setup_slack_ns,0.103222
+dde_front_rate2,synth_cells,26420
+dde_front_rate2,timed_endpoints,28198
+dde_front_rate2,wire_length_um,284481
 dde_lane,bench_cycles,12730
 dde_lane,bench_input_bus_wide,5.2967
 dde_lane,bench_lane_rate,1
@@ -410,3 +435,32 @@ scheat_dde_d1,throughput_share,1
 scheat_dde_d1,throughput_share_w32,1.00038
 scheat_dde_d1,timed_endpoints,39714
 scheat_dde_d1,wire_length_um,683648
+scheat_dde_e0,bench_cycles,12730
+scheat_dde_e0,bench_input_bus_wide,5.2967
+scheat_dde_e0,bench_lane_rate,1
+scheat_dde_e0,bench_values_per_cycle,4
+scheat_dde_e0,bench_values_per_cycle_headers_w28,3.9942
+scheat_dde_e0,bench_values_per_cycle_headers_w29,3.9942
+scheat_dde_e0,bench_values_per_cycle_headers_w30,3.9942
+scheat_dde_e0,bench_values_per_cycle_headers_w31,3.9942
+scheat_dde_e0,bench_values_per_cycle_headers_w32,3.9942
+scheat_dde_e0,bench_values_per_cycle_w32,4.0015
+scheat_dde_e0,bench_values_per_cycle_w64,4.0013
+scheat_dde_e0,bench_values_per_cycle_w64_input,3.9022
+scheat_dde_e0,bench_values_per_cycle_wide,4.0029
+scheat_dde_e0,cell_area_um2,6615
+scheat_dde_e0,core_area_um2,96651.4
+scheat_dde_e0,die_area_um2,98029.9
+scheat_dde_e0,die_aspect_ratio,1.52836
+scheat_dde_e0,excepted_endpoints,694
+scheat_dde_e0,exceptions,12
+scheat_dde_e0,hold_slack_ns,0.013697
+scheat_dde_e0,max_delays_ns,16.6333
+scheat_dde_e0,period_ns,0.8333
+scheat_dde_e0,power_mw,325.414
+scheat_dde_e0,setup_slack_ns,0.032704
+scheat_dde_e0,synth_cells,27416
+scheat_dde_e0,throughput_share,1
+scheat_dde_e0,throughput_share_w32,1.00038
+scheat_dde_e0,timed_endpoints,39714
+scheat_dde_e0,wire_length_um,690200
