@@ -579,6 +579,13 @@ Write buffer
     credits therefore never run out at a rate of 1 (the lowest seen is 2 of
     6), the stall path is unreachable, and a mutant in it survives.
 
+    At a rate of 2 a word takes two cycles, about four credits are out
+    without reads, and a drain's four reads can take the last two. The
+    credits then run out, but as a rule in the cycle that cuts a word's
+    second pair, whose credit is already held, and one comes back before the
+    next word starts. The unpacker must not wait in that cycle, or the lane
+    comes out a cycle later each time.
+
 Clocks, resets and modes
 ------------------------
 

@@ -240,8 +240,8 @@ front end      ``front_fifo`` count bit 2 stuck at 0 (mover's stream queue)     
 front end      ``wcredit[m] != 0``, bit 0 stuck at 0 (mover)                    known since A0, unreachable
 front end      ``!early_short`` stuck at 1 in ``a_data_ready`` (prescan)        same cycles at every port
 top            ``early_short``'s reset value inverted (prescan)                 same cycles at every port
-top            ``!starts_word`` stuck at 0 in the unpacker's ``run``            not traced to a port
-top            staging RAM pair 1's enable stuck at 1 on a new write            not traced to a port
+top            ``!starts_word`` stuck at 0 in the unpacker's ``run``            rate 1 same cycles, rate 2 caught
+top            staging RAM pair 1's enable stuck at 1 on a new write            same cycles at every port  
 ============== ================================================================ ============================
 
 The first two are the front end's known survivors (run record *Front-end back end and
@@ -259,8 +259,46 @@ resume at every length (54 and 87 at a rate of 2), on the clean RTL and on
 the front end's mutant alike. A prescan whose cut is not held back by a
 taken beat fails it by one cycle.
 
-The last two were drawn at the top for the first time at E0 (the draw
-follows the netlist) and have no test yet that tells them apart.
+The last two were drawn at the top for the first time at E0, since the draw
+follows the netlist.
+
+The unpacker's mutant waits for a write credit in every cycle, not only in
+one that starts a result word. At a rate of 1 the credits never fall below 2
+of 6 (*Specification*, "Sizes", write buffer), so it gives the same cycles
+at every port. A scratch bench that is not in the repository compared the
+port traces of the clean and the mutant RTL over 13,400 runs (the bench's
+twelve runs, every case and generated pages under 60 ``m_axis_tready``
+patterns) and found the lowest credit 2 in all. At a rate of 2 the credits
+run out, mostly in the cycle that cuts a word's second pair, and the mutant
+waits there. The new drain overlap bench (``tb/drain_overlap_tb.sv``,
+``tests/run_drain_overlap.sh``, case ``drain_overlap`` written by
+``model/gen_drain_overlap.py``) runs four rounds of three INT32 pages in
+which lane 0 goes from a short page's last miniblock straight on to the
+next page while the merge drains it. It checks every beat against the model
+and the exact cycle of each page's last beat and of the last input beat,
+which are the clean RTL's own counts. On the rate-2 RTL it passes, and on
+the mutant 11 of its 13 figures come 1 to 4 cycles late. At a rate of 1 it
+passes on both, as the argument above says it must. The locked bench's
+workload run at a rate of 2 gives 7.9198 values a cycle with the mutant in
+every lane against 7.9795, both over the 7.9 goal.
+
+The staging RAM's mutant writes the input bus into pair 1 at the write
+pointer's row whenever the pair is neither read nor written. That row holds
+the word at the write pointer or the one after it, which is in use only when
+511 or more of the window's 512 words are, and a word is read only once it
+is committed, after its real write. The prescan takes no more than three
+beats past its parse position and parses no block ahead of the last one
+released, and the mover holds at most five blocks, so the window holds
+about 200 words at most. A scratch bench, not in the repository, with a
+monitor bound into the window compared hashes of every port bit in every
+cycle of the clean and the mutant RTL, at both rates, in Verilator and in
+the four-state simulator, over the twelve bench runs and eight seeded runs
+of INT64 pages at width 64 with the output held for long stretches. The
+traces were equal, the window never held more than 164 words and no stray
+write landed on a word in use, while a control fault that wrote eight words
+behind the pointer failed every run. The window's full point is therefore
+unreachable with legal input, and a mutant that needs it can't be caught.
+
 
 Reset paths
 -----------

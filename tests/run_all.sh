@@ -1,10 +1,10 @@
 #!/bin/bash
 # The project's test command: model, unit benches, the top testbench with its
 # coverage, the D1 bench and E0's with its mutants on their patched copies,
-# the input pause and output stall benches at both lane rates, the lane's flow
-# through placement with its equivalence check, the same at a lane rate of 2
-# with the bench and mutants there, and the early sign-off checks of every
-# level.
+# the input pause, output stall and drain overlap benches at both lane rates,
+# the lane's flow through placement with its equivalence check, the same at a
+# lane rate of 2 with the bench and mutants there, and the early sign-off
+# checks of every level.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -54,6 +54,8 @@ step pause_e0 bash tests/run_input_pause.sh --rate 1 --rtl build/e0/src/rtl
 step pause_rate2 bash tests/run_input_pause.sh --rate 2 --rtl build/rate2/src/rtl
 step stall_e0 bash tests/run_output_stall.sh --rate 1 --rtl build/e0/src/rtl
 step stall_rate2 bash tests/run_output_stall.sh --rate 2 --rtl build/rate2/src/rtl
+step overlap_e0 bash tests/run_drain_overlap.sh --rate 1 --rtl build/e0/src/rtl
+step overlap_rate2 bash tests/run_drain_overlap.sh --rate 2 --rtl build/rate2/src/rtl
 step flow_lane make ci-flow
 step early_lane verdict build/ci/early_lane.signoff signoff/dde_lane.toml \
   --early build/dde_lane/place.def --out build/ci/early_lane -j 8
