@@ -427,7 +427,8 @@ APB reset during a transfer
 
 An error in a page while the next page arrives
     The faulty page ends with its error beat after its good values. Its input up
-    to ``s_axis_tlast`` is taken and dropped. The next page decodes normally.
+    to ``s_axis_tlast`` is taken at the normal rate and dropped. The next page
+    decodes normally.
 
 Back-pressure at a page end
     With ``m_axis_tready`` low on a page's last beat, or on the extra beat of a

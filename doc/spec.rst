@@ -161,7 +161,7 @@ a value count of at most 2^31 - 1, widths, varint lengths), and a page whose
 is truncated. Bytes after the last block are dropped without an error. On the
 first fault the prescan releases no further block, sends a page-end event that
 carries the error code and the number of good blocks, and drops the rest of
-the page's input up to ``s_axis_tlast``.
+the page's input up to ``s_axis_tlast``, taking it at the normal rate.
 
 From E0 on the page-end event goes out as soon as the page's output is fixed:
 once its last block is released (its page header, for N of 0 or 1), or at its
