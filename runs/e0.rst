@@ -359,3 +359,31 @@ hierarchy gave func +17.5 ps at SS and +12.1 ps at FF, shift +539.3 / +12.1 ps, 
 partition budget met; the least hold margin over a zero hold budget is
 +4.3 ps (FF) at ``u_lane2/drain_data[116]``.
 
+
+The B0 rows tried again
+-----------------------
+
+The B0 lane's and top's pending rows (the frozen check and the ECO share
+goals, reasons starting 'tool:') were run again alone after E0's records,
+with signoff 1.6d, ``--only frozen,goals``, on the development build of
+commit 55676bb. Both stopped as before (excerpt of the lane's log):
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 8 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        0 of 3 items passed, 0 s
+           error eco_moved_share: this run measured no figure cells_moved; it has none [open: tool: ...]
+   SIGNOFF PARTIAL dde_lane_b0 (not signed off): 0 passed; open: frozen, goals; ...
+
+The top's run gave the same stop on its frozen check, and its goals
+(``eco_moved_share``, ``eco_changed_share``, ``die_area_um2``,
+``die_aspect_ratio``) had no figure. The rows stay open, and
+``scripts/eco_counts.py`` still stands in with 0 cells changed.
+
+The hand-off views are written one corner a session (``flow/lib/run_views.tcl``
+is run once for each of the slow, fast and typical corners), so the fast
+view does not take the slow corner's delays. ``scripts/check_views.py`` (part
+of ``make handoff``), run again on the same build, reads E0's views in corner
+order arc by arc, FF/SS 0.55 to 0.62 at the front end (1,908 arcs) and 0.53
+to 0.63 at the top (4,572 arcs).
